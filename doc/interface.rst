@@ -1,0 +1,536 @@
+COLUMNAR-ISO interface
+======================
+
+This document gives what is seen at the ports and registers of ``columnar_iso``.
+It is written to verify from, so every number that a testbench needs is here once.
+The design itself is explained in the plan (COLUMNAR-ISO design plan).
+
+Clocks and cycles
+-----------------
+
+Both clocks come from one root with rising edges aligned. ``clk`` runs at 1.0 GHz
+and ``axi_clk`` at 500 MHz, so every rising edge of ``axi_clk`` is also a rising
+edge of ``clk``. In scan shift both pins run at 100 MHz.
+
+Every input is sampled on the rising edge of its clock and every output changes
+just after a rising edge. We say a word is "in cycle c" when it is on the port
+during the clock period that ends with the edge that samples it. Cycle 0 of an
+event is the cycle in which its first object word is on ``obj_data``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     -
+     - Core clock, 1.0 GHz
+   * - ``axi_clk``
+     - in
+     -
+     - AXI4-Lite clock, 500 MHz, rising edges aligned with ``clk``
+   * - ``rst_n``
+     - in
+     - clk
+     - Synchronous reset of the clk domain, active low
+   * - ``axi_rst_n``
+     - in
+     - axi_clk
+     - Synchronous reset of the axi_clk domain, active low
+   * - ``res_valid``
+     - out
+     - clk
+     - Result word valid
+   * - ``res_data[63:0]``
+     - out
+     - clk
+     - Result word
+   * - ``vtx_valid``
+     - in
+     - clk
+     - Vertex word valid
+   * - ``vtx_data[31:0]``
+     - in
+     - clk
+     - Vertex word
+   * - ``obj_valid``
+     - in
+     - clk
+     - Object word valid
+   * - ``obj_data[63:0]``
+     - in
+     - clk
+     - Object word
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     - axi_clk
+     - AXI4-Lite write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     - axi_clk
+     - AXI4-Lite write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     - axi_clk
+     - AXI4-Lite write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     - axi_clk
+     - AXI4-Lite read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     - axi_clk
+     - AXI4-Lite read data
+   * - ``bist_start``
+     - in
+     - clk
+     - BIST start level
+   * - ``bist_done``
+     - out
+     - clk
+     - BIST finished; ``bist_pass`` is valid while it is high
+   * - ``bist_pass``
+     - out
+     - clk
+     - Every SRAM passed
+   * - ``scan_en``
+     - in
+     - shift clock
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - static
+     - Test mode: SRAMs bypassed, clock gates open under ``scan_en``
+   * - ``scan_in[15:0]``
+     - in
+     - shift clock
+     - Scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - shift clock
+     - Scan chain outputs, tied low in the RTL and driven once the chains are stitched
+
+The three streams are valid-only and have no backpressure. Data bits are ignored
+in a cycle where their valid is low. All ports are registered at the block
+boundary, so an input reaches logic one edge after it is sampled and an output
+comes straight from a flip-flop. ``scan_en`` and ``test_mode`` must be low in
+functional operation and during BIST.
+
+Data formats
+------------
+
+Object word
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``pt``
+     - Transverse momentum, unsigned
+   * - 20:16
+     - ``phi``
+     - Phi bin, 0 to 31
+   * - 25:21
+     - ``eta``
+     - Eta bin, 0 to 31
+   * - 31:26
+     - ``vertex``
+     - Vertex index of a track, or of a charged candidate's own track
+   * - 32
+     - ``charged``
+     - Candidate only: 1 for a charged candidate
+   * - 34:33
+     - ``kind``
+     - 0 track, 1 neutral, 2 candidate, 3 empty
+   * - 62:35
+     - reserved
+     - Ignored
+   * - 63
+     - ``first``
+     - First word of an event
+
+A word of kind 3 deposits and stores nothing and is not an error. It lets an
+event start with no object, or an event hold no objects at all. Fields that a
+kind does not use are ignored (``vertex`` of a neutral, ``charged`` of a track).
+
+Vertex word
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - ``weight``
+     - Weight, 256 = 1.0. A value above 256 is clamped to 256 and recorded
+   * - 15:9
+     - reserved
+     - Ignored
+   * - 21:16
+     - ``index``
+     - Vertex index, 0 to 63
+   * - 31:22
+     - reserved
+     - Ignored
+
+Result word
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``pt``
+     - The candidate's pT
+   * - 20:16
+     - ``phi``
+     - The candidate's phi bin
+   * - 25:21
+     - ``eta``
+     - The candidate's eta bin
+   * - 31:26
+     - ``index``
+     - Candidate index in arrival order within its event, 0 to 63
+   * - 47:32
+     - ``iso``
+     - Corrected isolation, saturating at 0xFFFF
+   * - 48
+     - ``loose``
+     - Passes the loose threshold
+   * - 49
+     - ``tight``
+     - Passes the tight threshold
+   * - 63:50
+     - zero
+     -
+
+Event schedule
+--------------
+
+An event starts with an accepted first word (``obj_valid`` high with ``first``
+set) and then follows a fixed schedule counted from its cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycles
+     - Port behaviour
+   * - 0 to 255
+     - Object words of the event are taken: the first word and any valid word
+       without ``first``. Valid may be low in any of these cycles.
+   * - 256 and later
+     - A valid word without ``first`` is dropped and recorded as a dropped word.
+   * - 344 + k
+     - The result of candidate k (k = 0 to n - 1 for n stored candidates) is on
+       ``res_data`` with ``res_valid`` high. There is no result cycle without a
+       result between the first and the last, and no result at all when the
+       event has no candidate.
+   * - 0 to 407
+     - The engine is busy, whatever the event holds.
+   * - 408
+     - The first cycle in which another first word can be accepted.
+
+So the latency from the first object in to the last result out is at most
+407 cycles, and events may follow each other every 408 cycles or more. The
+specified slot is 450 cycles.
+
+Candidates are numbered 0 to 63 in arrival order. A 65th and later candidate
+of one event is dropped and recorded. A candidate is not deposited into the
+grid, because its own particle arrives as a track or neutral too.
+
+Vertex weights
+^^^^^^^^^^^^^^
+
+The weight table has two halves of 64 entries, each entry with a valid bit. A
+vertex word is written into the back half at its index, with its valid bit set.
+Tracks and candidates of an event read the front half. An entry without its
+valid bit reads as weight 0, which is not an error.
+
+At an accepted first word the halves swap. The old front half becomes the back
+half with every valid bit clear. Vertex words up to and including cycle -1 are
+in the new front half and are used by the event. A vertex word in cycle 0 or
+later goes into the new back half, for the next event.
+
+At a dropped first word the halves do not swap. Every valid bit of the back half
+is cleared, so the dropped event's weights are never used. A vertex word in the
+cycle of the dropped first word or later is kept.
+
+When the same index is written twice before a swap, the later word wins.
+
+Deposits
+^^^^^^^^
+
+A track of pT ``p`` on a vertex of weight ``w`` (0 to 256) adds
+``s = (p * w) >> 8`` to the primary sum and ``p - s`` to the pileup sum of its
+bin. A neutral adds ``p`` to the neutral sum. Each sum saturates at 0xFFFF.
+Repeats of a bin are allowed at any distance, including back to back, and every
+one is added.
+
+Each event sees an empty grid. Bins untouched by the event read as zero, whatever
+an earlier event or a BIST run left in the SRAMs.
+
+A charged candidate's own share is ``(p * w) >> 8`` with the weight of its
+``vertex`` in the front half. A neutral candidate's own part is ``p``.
+
+Density
+^^^^^^^
+
+The grid is cut into 64 tiles of 4 x 4 bins. Tile ``t`` covers eta
+``4 * (t / 8)`` to ``4 * (t / 8) + 3`` and phi ``4 * (t % 8)`` to
+``4 * (t % 8) + 3``. A tile sum is the sum of the neutral and pileup sums of its
+16 bins (21 bits, no saturation).
+
+A region is ``TILES_PER_REGION`` consecutive tiles (planned 16, so 4 regions).
+A candidate at eta ``e`` is in region ``e / (TILES_PER_REGION / 2)``. The
+region's density ``D`` is, by the ``DENSITY_MODE`` register:
+
+- median (0): the tile sums sorted ascending, and the element at index
+  ``TILES_PER_REGION / 2 - 1``, the lower median;
+- mean (1): the sum of the region's tile sums shifted right by
+  ``log2(TILES_PER_REGION)``.
+
+Isolation
+^^^^^^^^^
+
+A candidate at (``e``, ``p``) has a cone of the 4 x 4 bins with eta ``e - 1`` to
+``e + 2`` and phi ``p - 1`` to ``p + 2``, without the four corner bins. Bins
+outside 0 to 31 in either coordinate are outside the sector. ``count`` is the
+number of cone bins inside the sector, 3 to 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Quantity
+     - Value
+   * - ``P``, ``N``
+     - Sums of the primary and neutral sums over the cone bins in the sector
+       (20 bits)
+   * - charged part
+     - ``max(0, P - share)`` for a charged candidate, else ``P``
+   * - neutral part
+     - ``max(0, N - pt)`` for a neutral candidate, else ``N``
+   * - correction
+     - ``(D * AREA[e] * count) >> 10``
+   * - ``iso``
+     - ``min(0xFFFF, charged part + max(0, neutral part - correction))``
+   * - ``loose``
+     - ``128 * iso <= LOOSE * pt``
+   * - ``tight``
+     - ``128 * iso <= TIGHT * pt``
+
+Configuration (``DENSITY_MODE``, ``LOOSE``, ``TIGHT`` and the area table) is
+copied from the AXI registers at each accepted first word, but only while
+``axi_rst_n`` is high. The copy takes the registers as they stand in cycle 1 of
+the event, so a write whose response comes before cycle 0 is always used and a
+write after cycle 1 only affects later events. An event whose cycle 1 falls while
+``axi_rst_n`` is low keeps the previous copy.
+The copy is reset by ``rst_n`` to the registers' reset values.
+
+Dropped words and errors
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A first word is dropped, with its whole event, when the engine is busy, when
+the BIST is running, or when it comes within 64 cycles after ``rst_n`` is
+released. After a dropped first word every later valid word without ``first`` is
+dropped too, without further record, until the next first word. A valid word
+without ``first`` when no event has been accepted since reset is dropped and
+recorded as a dropped word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Bit
+     - Error
+     - Recorded when
+   * - 0
+     - ``EVENT_BUSY``
+     - a first word comes while the engine is busy
+   * - 1
+     - ``EVENT_BIST``
+     - a first word comes while the BIST is running
+   * - 2
+     - ``EVENT_RESET``
+     - a first word comes within 64 cycles after ``rst_n`` is released
+   * - 3
+     - ``WORD``
+     - a word is dropped (cycle 256 or later, or no event accepted)
+   * - 4
+     - ``CANDIDATE``
+     - a 65th or later candidate of an event is dropped
+   * - 5
+     - ``WEIGHT``
+     - a vertex weight above 256 is clamped
+
+Each error sets its bit in ``ERROR_STATUS`` and adds one to its counter.
+
+BIST
+----
+
+The BIST runs March C- with two data backgrounds on all 17 SRAMs at once and
+takes fewer than 2,000 cycles. It can start only when the engine is idle: not
+busy, no BIST running, ``rst_n`` high, and no first word accepted in that cycle.
+When a first word and a start meet in one cycle, the first word wins.
+
+It is started in either of two ways:
+
+- a write of 1 to ``BIST_CONTROL.START``, which gets SLVERR and has no effect when
+  the engine is not idle;
+- the ``bist_start`` pin, a level. A run starts at the first idle cycle in which
+  the pin is high, provided the pin has been seen low since the last run that it
+  started. After ``rst_n`` the pin counts as having been seen low, so a pin held
+  high through reset starts one run. Holding the pin high starts exactly one run.
+
+``bist_done`` falls when a run starts and rises when it ends, and then holds with
+``bist_pass`` until the next run starts or ``rst_n`` is asserted. ``bist_pass`` is
+1 when no SRAM failed. While a run is going, object words are dropped and
+recorded, ``res_valid`` stays low, and vertex words go on into the weight table.
+``bist_cycles`` is counted from the cycle in which the start is sampled to the
+first cycle with ``bist_done`` high.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low
+     - The streams and ``bist_start`` are ignored and ``res_valid`` is low. An event
+       in progress and a BIST run are abandoned. Error status, counters, BIST
+       status, the weight table's valid bits and the configuration copy are
+       reset. AXI accesses to registers in the clk domain get SLVERR and have no
+       effect. The AXI slave and the configuration registers are unaffected.
+   * - ``rst_n`` released
+     - Vertex words are taken from the first cycle with ``rst_n`` high. A first word
+       is accepted only from the 65th such cycle; an earlier one is dropped and
+       recorded as ``EVENT_RESET``.
+   * - ``axi_rst_n`` low
+     - The AXI slave accepts nothing (all ready and response valid outputs low),
+       an access in progress is abandoned, and the configuration registers take
+       their reset values. The core goes on with the configuration it copied
+       last, and takes no new copy.
+   * - ``axi_rst_n`` released
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise in the second
+       axi_clk cycle with ``axi_rst_n`` high. An access presented in the first
+       cycle waits for them and then completes normally.
+
+AXI4-Lite registers
+-------------------
+
+The slave has a 12-bit byte address and 32-bit data. Addresses are word aligned
+(bits 1:0 are ignored). ``s_axi_wstrb`` is honoured per byte: a byte whose strobe is
+low is not written, and for a write-one-to-clear register it clears nothing.
+Unmapped addresses answer SLVERR, with read data 0. Unused bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 10 12 38
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - axi_clk
+     - RO
+     - 0xC150_0001
+     - Block identifier
+   * - 0x004
+     - ``DENSITY_MODE``
+     - axi_clk
+     - RW
+     - 0
+     - [0] 0 median, 1 mean
+   * - 0x008
+     - ``THRESHOLDS``
+     - axi_clk
+     - RW
+     - 0x0000_2040
+     - [7:0] ``LOOSE``, [15:8] ``TIGHT``, in units of 1/128
+   * - 0x010 + 4n
+     - ``AREA0`` to ``AREA7``
+     - axi_clk
+     - RW
+     - 0x4040_4040
+     - byte i is ``AREA[4n + i]``, the area of one cone bin at eta row 4n + i,
+       in units of 1/1024 tile (64 is one bin)
+   * - 0x100
+     - ``ERROR_STATUS``
+     - clk
+     - W1C
+     - 0
+     - [5:0] sticky error bits, as in the error table
+   * - 0x104
+     - ``EVENT_COUNT``
+     - clk
+     - RO
+     - 0
+     - [15:0] accepted events, saturating
+   * - 0x108 + 4b
+     - ``ERROR_COUNT0`` to ``ERROR_COUNT5``
+     - clk
+     - RW
+     - 0
+     - [15:0] count of error bit b, saturating at 0xFFFF; any write clears it
+   * - 0x200
+     - ``BIST_CONTROL``
+     - clk
+     - WO
+     - 0
+     - [0] ``START``: writing 1 starts a run; reads as 0
+   * - 0x204
+     - ``BIST_STATUS``
+     - clk
+     - RO
+     - 0
+     - [0] running, [1] done, [2] pass
+   * - 0x208
+     - ``BIST_FAIL``
+     - clk
+     - RO
+     - 0
+     - [15:0] grid bank b failed, [16] candidate SRAM failed
+
+A count saturates at 0xFFFF. An error in the same cycle as a write that clears
+its bit or counter is kept: the bit stays set and the count is 1.
+
+Transfers
+^^^^^^^^^
+
+The slave holds at most one write and one read. A write is accepted once both
+its address (AW) and its data (W) have been taken, in either order or in the
+same cycle; each channel's ready falls once its half is taken and rises again
+after the response's handshake on B. A read is taken on AR and answered on R.
+Responses are OKAY (0) or SLVERR (2).
+
+Registers in the clk domain are reached through a request to the core, which
+takes a few axi_clk cycles. When a read and a write of the same register are
+both pending, the write is served first, so the read returns the written value.
+A clk-domain access while ``rst_n`` is low gets SLVERR and changes nothing.
