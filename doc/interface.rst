@@ -406,8 +406,12 @@ It is started in either of two ways:
 ``bist_pass`` until the next run starts or ``rst_n`` is asserted. ``bist_pass`` is
 1 when no SRAM failed. While a run is going, object words are dropped and
 recorded, ``res_valid`` stays low, and vertex words go on into the weight table.
-``bist_cycles`` is counted from the cycle in which the start is sampled to the
-first cycle with ``bist_done`` high.
+When the pin and a register write would start a run in the same cycle, one run
+starts, the write gets OKAY, and the pin counts as having started it.
+
+``bist_cycles`` is counted from the cycle in which ``bist_start`` is on the port to
+the first cycle with ``bist_done`` high, and is 1,287. After a register start,
+``bist_done`` rises 1,286 cycles after the clk cycle that takes the write.
 
 Resets
 ------
@@ -419,7 +423,10 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` low
-     - The streams and ``bist_start`` are ignored and ``res_valid`` is low. An event
+     - ``rst_n`` is sampled like every other input, so the clk domain is in reset
+       in the cycle after each cycle in which ``rst_n`` is low, and outputs take
+       their reset values from the second cycle with ``rst_n`` low. A word is judged
+       together with the ``rst_n`` of its own cycle. The streams and ``bist_start`` are ignored and ``res_valid`` is low. An event
        in progress and a BIST run are abandoned. Error status, counters, BIST
        status, the weight table's valid bits and the configuration copy are
        reset. AXI accesses to registers in the clk domain get SLVERR and have no
@@ -498,7 +505,7 @@ Unmapped addresses answer SLVERR, with read data 0. Unused bits read as 0.
      - clk
      - RW
      - 0
-     - [15:0] count of error bit b, saturating at 0xFFFF; any write clears it
+     - [15:0] count of error bit b, saturating at 0xFFFF; a write with ``s_axi_wstrb[0]`` or ``s_axi_wstrb[1]`` set clears it, whatever its data
    * - 0x200
      - ``BIST_CONTROL``
      - clk
@@ -526,11 +533,27 @@ Transfers
 
 The slave holds at most one write and one read. A write is accepted once both
 its address (AW) and its data (W) have been taken, in either order or in the
-same cycle; each channel's ready falls once its half is taken and rises again
-after the response's handshake on B. A read is taken on AR and answered on R.
+same cycle. ``s_axi_awready`` and ``s_axi_wready`` fall once their half is taken
+and are high again in the cycle after the handshake on B. ``s_axi_arready`` falls
+once AR is taken and is high again in the cycle after the handshake on R.
 Responses are OKAY (0) or SLVERR (2).
 
-Registers in the clk domain are reached through a request to the core, which
-takes a few axi_clk cycles. When a read and a write of the same register are
-both pending, the write is served first, so the read returns the written value.
-A clk-domain access while ``rst_n`` is low gets SLVERR and changes nothing.
+Let h be the axi_clk cycle of an access's last handshake on AW, W or AR. With no
+other access ahead of it, its response is valid in cycle h + 2 for a register in
+the axi_clk domain and in cycle h + 3 for one in the clk domain. Registers in the
+clk domain are reached through a request to the core, which makes the access on
+the clk edge one clk cycle after the axi_clk edge on which the slave passes it
+on. The access gets SLVERR and has no effect when ``rst_n`` was low in the clk cycle
+before that edge,
+and the idle condition for ``BIST_CONTROL.START`` is judged in the clk cycle that
+ends with that edge.
+
+One access is served at a time, and a write whose AW and W have both been taken
+is served before a read that is waiting. So a read returns the value of a write
+whose last handshake came no later than the read's AR handshake. For a read
+taken earlier, the order is free.
+
+A write to a read-only register (``ID``, ``EVENT_COUNT``, ``BIST_STATUS``,
+``BIST_FAIL``) is answered OKAY and changes nothing. When ``axi_rst_n`` is
+asserted, a clk-domain write that the slave has already passed on may have taken
+effect.

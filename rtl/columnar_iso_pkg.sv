@@ -13,6 +13,7 @@ package columnar_iso_pkg;
   // density regions, set from the first synthesis
   localparam int TILES_PER_REGION = 16;
   localparam int REGIONS = TILES / TILES_PER_REGION;
+  localparam int TILES_PER_REGION_LOG2 = (TILES_PER_REGION == 8) ? 3 : (TILES_PER_REGION == 16) ? 4 : 5;
 
   // event schedule, in cycles from the first word on the port
   localparam int LAST_DEPOSIT_CYCLE = 255;

@@ -1,0 +1,754 @@
+COLUMNAR-ISO design plan
+========================
+
+COLUMNAR-ISO computes pileup-corrected isolation for the candidates of one barrel
+phi sector of a Level-1 trigger correlator, which carries six of these engines. The
+tracks and neutral deposits of an event are summed into a 32 x 32 eta-phi grid held
+in sixteen two-port SRAMs. The grid is then read back twice. The first pass reads 64
+tiles of 4 x 4 bins and gives a pileup density per region, and the second reads one
+cone window per candidate, from all sixteen banks in one cycle. Each candidate
+leaves as one result word, one per cycle. The block is one flat level,
+``columnar_iso``, taken from RTL to GDS in ASAP7 at 1.0 GHz with 17 SRAM macros and
+about 50,000 cells (plan).
+
+The ports, word formats, registers and the schedule seen at the ports are fixed in
+COLUMNAR-ISO interface. This plan explains how the design produces them, and how it
+is laid out, clocked, powered and tested. The integration notes for the chip team
+are in COLUMNAR-ISO integration notes.
+
+Units
+-----
+
+Data enters at the object pins in the north-east, passes through the deposit
+pipeline and the weight table in the east into the grid banks in the middle, and
+goes through the adder tree to the density and isolation logic. Results leave at the
+pins in the north-west. The AXI slave, the registers and the BIST sit in the west,
+next to their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - Input stage
+     - Registers the object, vertex and ``bist_start`` pins, accepts or drops
+       first words, counts the deposit window and raises the error pulses
+   * - Sequencer
+     - Counts the cycles of an accepted event and drives the grid and candidate
+       read ports by phase
+   * - Weight table
+     - Two halves of 64 weights of 9 bits, each with a valid bit, written from
+       the vertex lane
+   * - Deposit pipeline
+     - Turns a bin into bank and address, multiplies pT by weight, runs the
+       read-modify-write of one bank per object with hold-off and forwarding, and
+       stores candidates with their primary share
+   * - Occupancy map
+     - One flop per bin, cleared at each accepted first word, so that bins the
+       event has not written read as zero
+   * - Bank collars (16 + 1)
+     - Input registers, BIST multiplexers, test bypass and SRAM wrapper of each
+       SRAM
+   * - Cone address
+     - Each bank's address and mask bit for a tile or a cone window
+   * - Adder tree
+     - Sums the sixteen bank words into primary, pileup and neutral sums
+   * - Density
+     - Collects the tile sums of a region and forms their median, or their mean
+       by register
+   * - Isolation
+     - Removes the candidate's own part, subtracts the pileup correction, clamps
+       and compares with two thresholds
+   * - Output stage
+     - Result word and valid, registered at the pins
+   * - AXI slave
+     - AXI4-Lite on ``axi_clk``, the configuration registers, and requests to the
+       core registers
+   * - Core registers
+     - Error status and counters, BIST control and status, on ``clk``
+   * - BIST
+     - One March controller for all 17 SRAMs and a comparator per SRAM
+
+Event schedule
+--------------
+
+Cycles are counted as in COLUMNAR-ISO interface, section "Clocks and cycles", with
+cycle 0 the cycle in which the first word is on ``obj_data``. Inside the block we
+also number rising edges by the cycle they start. Edge n ends cycle n - 1, and a
+register loaded at edge n holds its value during cycle n. The pin register thus
+takes the first word at edge 1. The schedule runs from cycle 0 of an accepted event
+and does not depend on what the event holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Phase
+     - Cycles or edges
+     - What happens
+   * - Vertex preload
+     - cycles -64 to -1
+     - Weights are written into the back half of the weight table
+   * - Deposit
+     - words in cycles 0 to 255
+     - One read-modify-write of one bank per object word
+   * - Drain
+     - SRAM edges up to 264
+     - The last deposit write lands at the end of cycle 263 at the latest
+   * - Tile reads
+     - SRAM edges 265 to 328
+     - Tile t is read at edge 265 + t from address t of all banks
+   * - Density wait
+     - 15 - L edges
+     - The density of the last region settles
+   * - Cone reads
+     - SRAM edges 344 - L to 407 - L
+     - Candidate k is read at edge 344 + k - L
+   * - Results
+     - cycles 344 to 407
+     - Result k is on the port in cycle 344 + k
+
+Here L is the depth of the cone pipeline, counted in edges from the SRAM read edge
+of a cone to the output register that shows its result. The candidate SRAM is read a
+few edges ahead of each cone read, because the cone address is formed from the
+candidate's eta and phi. Those reads may overlap the tile reads, since the candidate
+SRAM is a macro of its own. All reads of an event are done by edge 407 - L, before
+the next first word can be accepted in cycle 408 and clear the occupancy map.
+
+Latency budget
+^^^^^^^^^^^^^^
+
+The three phases that move one word per edge take 256 + 64 + 64 = 384 edges. The
+last result is in cycle 407, so 23 edges are left for the pipeline stages of the
+event. They fall into two parts. The deposit drain has 8 edges, from the pin
+register of the last word (edge 256) to its SRAM write (edge 264). The readout has
+15 edges beyond its 128 reads, shared between the wait for the density and the cone
+pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Segment
+     - First edge
+     - Last edge
+     - Edges
+   * - Deposit words at the pin register
+     - 1
+     - 256
+     - 256
+   * - Deposit drain
+     - 257
+     - 264
+     - 8
+   * - Tile reads
+     - 265
+     - 328
+     - 64
+   * - Density wait
+     - 329
+     - 343 - L
+     - 15 - L
+   * - Cone reads
+     - 344 - L
+     - 407 - L
+     - 64
+   * - Cone pipeline of the last candidate
+     - 408 - L
+     - 407
+     - L
+
+The planned drain follows the pin register with the input stage's word register,
+where the word is judged, the weight lookup with bank and address, the collar's read
+registers, the SRAM read, the old-word register, the sum register and the collar's
+write registers, after which the SRAM writes at edge 264. The multiply runs beside
+the SRAM read. The last word thus reads its bin at SRAM edge 260 and writes it four
+edges later, and this distance of four sets the forwarding window below.
+
+The planned cone pipeline has L = 9. After the SRAM read come the read data register
+and four adder levels, three stages of isolation, and the output register. The cone
+reads then run at edges 335 to 398 and the density wait has 6 edges. The correction
+product D * AREA * count is formed beside the adder tree, in a carry-save multiplier
+that takes the region's density from its register at edge 338 for candidate 0. The
+density of the last region must therefore be in its register by edge 337.
+
+This deadline binds the density unit. The last tile is read at edge 328 and becomes
+a tile sum at edge 334, after the read data register, the four adder levels and the
+add of the two lanes. That leaves three edges for the median and the density
+register. A sorting network of 32 inputs is at least 14 compare levels deep, so a
+network that starts only after the region's last tile cannot fit. The density unit
+therefore keeps the region's tile sums in order as they arrive, one per cycle, by
+insertion, and stores the density one edge after the last tile sum. The deadline
+must hold for 8, 16 and 32.
+
+The last result in cycle 407 is within the specification's 410 cycles, and an event
+every 408 cycles fits the 450-cycle slot.
+
+Pipeline stages
+^^^^^^^^^^^^^^^
+
+This section is filled from the RTL with the register stages of each unit and the
+edges at which the first and the last word of an event pass them. The split above is
+the plan for it, and the stages must fit the two budgets of 8 and 15 edges at each
+TILES_PER_REGION.
+
+Formats
+-------
+
+The object, vertex and result words are given in COLUMNAR-ISO interface, section
+"Data formats". Two words stay inside the block.
+
+.. list-table:: Grid word, one bin
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - 15:0
+     - Primary sum
+   * - 31:16
+     - Pileup sum
+   * - 47:32
+     - Neutral sum
+   * - 63:48
+     - Written as zero
+
+.. list-table:: Candidate word, at the candidate's index
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - 15:0
+     - pT
+   * - 20:16
+     - Phi bin
+   * - 25:21
+     - Eta bin
+   * - 26
+     - Charged flag
+   * - 42:27
+     - Primary share of the candidate's own track, unused for a neutral
+       candidate
+   * - 63:43
+     - Written as zero
+
+Arithmetic
+----------
+
+The formulas are given in COLUMNAR-ISO interface, sections "Deposits", "Density" and
+"Isolation". Each shift right truncates, so shares, means and the correction round
+down. A weight above 256 is clamped at the vertex input, so a primary share never
+exceeds its pT and the pileup share is never negative. The two shares of a track
+always add up to its pT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Quantity
+     - Bits
+     - Range and handling
+   * - pT
+     - 16
+     - Unsigned
+   * - Weight
+     - 9
+     - Clamped to 0 to 256
+   * - Primary share (p * w) >> 8
+     - 16
+     - The product fits 24 bits since w is at most 256
+   * - Pileup share p - (p * w) >> 8
+     - 16
+     - Not negative
+   * - Bin sums
+     - 16
+     - Each add saturates at 0xFFFF
+   * - Tile sum
+     - 21
+     - 32 terms of at most 0xFFFF give at most 2,097,120, so no saturation is
+       needed
+   * - Cone sums P and N
+     - 20
+     - At most 12 terms, at most 786,420
+   * - Density D
+     - 21
+     - A median is one tile sum. A mean adds up to 26 bits before its shift
+   * - D * AREA * count
+     - 33
+     - At most 2,097,120 * 255 * 12
+   * - Correction
+     - 23
+     - The product shifted right by 10
+   * - Charged and neutral parts
+     - 20
+     - Each clamped at zero after its own part is removed
+   * - Isolation before saturation
+     - 21
+     - Saturated to 16 bits
+   * - Threshold sides
+     - 24
+     - 128 * iso against LOOSE * pt and TIGHT * pt
+
+A bin add saturates by forcing all ones when the 16-bit add carries out. That OR
+sits in the deposit loop with the add and the select, and is a single gate level.
+
+Grid interleave
+---------------
+
+Bin (eta, phi) lives in bank (eta mod 4) * 4 + (phi mod 4) at address (eta / 4) * 8
++ phi / 4. Any four consecutive eta values cover each value of eta mod 4 once, and
+the same holds for phi. The sixteen bins of any 4 x 4 window therefore have sixteen
+different pairs (eta mod 4, phi mod 4), and the bank index is a one-to-one function
+of that pair, so each bank holds exactly one bin of the window. A tile is a window
+aligned to a multiple of 4, so tile t sits at address t in all sixteen banks.
+
+For a window with origin (e0, p0), the bank with eta residue i holds the window row
+(i - e0) mod 4. Its eta block is e0 / 4, plus one when i is below e0 mod 4. The phi
+side works the same way. The cone address logic forms this with a small add per
+bank, and the sum does not depend on the order of the banks, so each bank's word is
+masked by the mask bit of its window position and goes straight into the adder tree
+without a crossbar.
+
+As an example, a candidate at (10, 6) has the cone window eta 9 to 12 and phi 5 to
+8, with origin (9, 5). The table gives bank and address for each bin. The four
+corners are masked and the candidate's own bin is (10, 6).
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 16 21 21 21 21
+
+   * -
+     - phi 5
+     - phi 6
+     - phi 7
+     - phi 8
+   * - eta 9
+     - bank 5, 17 (corner)
+     - bank 6, 17
+     - bank 7, 17
+     - bank 4, 18 (corner)
+   * - eta 10
+     - bank 9, 17
+     - bank 10, 17 (own bin)
+     - bank 11, 17
+     - bank 8, 18
+   * - eta 11
+     - bank 13, 17
+     - bank 14, 17
+     - bank 15, 17
+     - bank 12, 18
+   * - eta 12
+     - bank 1, 25 (corner)
+     - bank 2, 25
+     - bank 3, 25
+     - bank 0, 26 (corner)
+
+The cone mask is the 4 x 4 window without its four corners. A position is also
+masked when its bin lies outside the sector, that is, when its eta or phi is below 0
+or above 31. Because the candidate sits at row 1 and column 1 of its window, the
+in-sector count depends on the side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Candidate position
+     - Cone bins in the sector
+   * - Inside the sector, away from its edges
+     - 12
+   * - Eta 0 or phi 0, not at a corner of the sector
+     - 10
+   * - Eta 31 or phi 31, not at a corner of the sector
+     - 6
+   * - (0, 0)
+     - 8
+   * - (0, 31) and (31, 0)
+     - 5
+   * - (31, 31)
+     - 3
+
+Deposits
+--------
+
+Weight table
+^^^^^^^^^^^^
+
+Vertex words are written into the back half of the weight table, with the weight
+clamped to 256 and the entry's valid bit set. Tracks and candidates read the front
+half, and an entry without its valid bit reads as zero. At an accepted first word
+the halves swap and the new back half has all its valid bits cleared, so a vertex
+that an event does not send counts as weight zero rather than an older weight.
+
+At a dropped first word the halves do not swap, but the valid bits of the back half
+are cleared all the same. Without that clear, the weights sent for the dropped event
+would stay valid and be used by the next accepted event. The port-level rules,
+including which cycle a vertex word belongs to, are in COLUMNAR-ISO interface,
+section "Vertex weights".
+
+Occupancy map
+^^^^^^^^^^^^^
+
+The SRAMs are never cleared. Instead, the occupancy map holds one bit per bin and is
+cleared in one cycle at each accepted first word. Each deposit write sets its bin's
+bit, and each read of the grid, by the deposit pipeline, a tile or a cone, takes the
+bit for the bank and address it reads and treats the word as zero when the bit is
+clear. SRAM content left by an earlier event, by reset or by the BIST is therefore
+never seen. A value forwarded inside the deposit pipeline is always from the current
+event and needs no check.
+
+Read-modify-write hazard
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The deposit loop closes in one cycle, from the sum register through a 16-bit add and
+a 2:1 select back to the sum register. Each of the three sums of a word has its own
+loop. In the planned pipeline the write lands four edges after the read of the same
+object, so a later object to the same bin can read before the earlier write has
+landed, or on the very edge on which it lands. In the first case the SRAM returns
+the old word. In the second the SRAM sees a read and a write of one address on one
+edge, which the project's SRAM model reports as an error, and the read data is not
+defined.
+
+The rule is the following. Each read is compared, by bank and address, with every
+write still in flight that lands on or after the read's edge, the one landing on the
+same edge included. On a match the SRAM read of that bank is held off and the newest
+matching write is used instead of the SRAM word. When that write belongs to the
+object directly ahead, its value is still in the sum register and the loop's select
+takes it. An older write is taken from a holding register, which keeps each sum
+until it has landed, and is selected ahead of the loop into the old-word register,
+outside the one-cycle loop. The newest matching write already contains all older
+one, so one forwarded value is enough.
+
+For example, take three tracks to bin (13, 6), which is bank 6 at address 25, in
+cycles 40, 41 and 45. The word of cycle 41 reads one edge after the word of cycle
+40, finds that write in flight, and takes the sum from the sum register. The word of
+cycle 45 reads five edges after the first one. The write of cycle 40 has landed by
+then, but the write of cycle 41 lands on the same edge as this read, so the read is
+held off and the value of cycle 41 comes from the holding register.
+
+Candidates are not deposited. A candidate word is written into the candidate SRAM at
+its index, together with its primary share, looked up in the same weight table. Each
+address is written once per event and read only after edge 264, so the candidate
+SRAM has no such hazard.
+
+Density
+-------
+
+The tile sums arrive in tile order, which is eta-major, so a region of
+TILES_PER_REGION consecutive tiles is a band of eta. The density unit keeps the tile
+sums of the current region in order as they arrive, takes the lower median or forms
+the mean when the region is complete, and holds one density register per region for
+the isolation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 22 16 16
+
+   * - TILES_PER_REGION
+     - Regions
+     - Eta bins per region
+     - Median index
+     - Mean shift
+   * - 8
+     - 8
+     - 4
+     - 3
+     - 3
+   * - 16
+     - 4
+     - 8
+     - 7
+     - 4
+   * - 32
+     - 2
+     - 16
+     - 15
+     - 5
+
+TILES_PER_REGION changes the size of the median logic and nothing in the schedule or
+throughput. It is planned at 16. After the first synthesis at 16 the count is
+compared with 50,000 cells, a neighbouring value is synthesized when it could come
+nearer, and the value whose count is nearest 50,000 is kept. The counts are kept in
+the run records.
+
+Isolation
+---------
+
+For each candidate the adder tree gives the cone sums P and N over the unmasked cone
+bins. The isolation then removes the candidate's own part, which is its stored
+primary share from P for a charged candidate and its pT from N for a neutral one,
+and clamps each part at zero. The neutral part loses the correction, the region's
+density times the area per cone bin of the candidate's eta row times its count of
+in-sector cone bins, and is clamped at zero again. The charged and neutral parts are
+added and saturated to 16 bits, and the two flags compare the isolation with the
+loose and tight fractions of the candidate's pT.
+
+With the registers at their reset values (LOOSE 0.5, TIGHT 0.25, one bin of area per
+cone bin), take a neutral candidate of pT 200 at (10, 6) in a region of density 64,
+which is a tile sum, so 4 per bin. Its cone holds P = 80 and N = 260, which includes
+the candidate's 200. The neutral part is 60, the correction is (64 * 64 * 12) >> 10
+= 48, and the isolation is 80 + 12 = 92. The candidate passes the loose threshold
+(128 * 92 = 11,776 is at most 64 * 200 = 12,800) and fails the tight one (at most
+6,400).
+
+Configuration and registers
+---------------------------
+
+The configuration registers (density mode, thresholds and area table) live on
+``axi_clk``. At each accepted first word the core copies them into a set of
+registers in cycle 1, but only while ``axi_rst_n`` is high, so a write in mid-event
+only affects later events. The core works from this copy for the whole event.
+
+Registers that the core writes or acts on, the error status, the error counters and
+the BIST control and status, live on ``clk``, so that no one-cycle event of the clk
+domain has to be caught by ``axi_clk``. The AXI slave reaches them by a request that
+the core acknowledges. Both are levels held until the other side has seen them, and
+because the two clocks share edges, each path of this handshake is timed as an
+ordinary synchronous path. There are no synchronizers and no timing exceptions
+between the domains.
+
+Resets
+------
+
+Each domain has a synchronous, active-low reset of its own, and either can be
+asserted alone. The port behaviour is in COLUMNAR-ISO interface, section "Resets".
+No flop has an asynchronous reset, because the kit's scan flops have none.
+
+``rst_n`` alone returns the clk domain to idle. The sequencer stops, an event or a
+BIST run in progress is abandoned, and ``res_valid`` falls. The error status and
+counters, the BIST controller and status, the weight table's valid bits and the
+configuration copy are reset. The input stage then counts 64 cycles before it
+accepts a first word, so that the first event has had a full preload window. The
+SRAMs, the occupancy map, the weights themselves and the data path registers have no
+reset, because the valid bits, the occupancy clear at each accepted first word and
+the valid flags of the pipelines make their content irrelevant. Meanwhile the AXI
+slave goes on, and answers an access to a clk-domain register with SLVERR.
+
+``axi_rst_n`` alone returns the AXI slave to idle with all ready and response valid
+outputs low, and sets the configuration registers to their reset values. The core
+goes on with events and BIST runs and keeps its last configuration copy, because no
+copy is taken while ``axi_rst_n`` is low.
+
+Test
+----
+
+Memory BIST
+^^^^^^^^^^^
+
+One controller runs March C- on all 17 SRAMs at once, at speed, with the same
+address and data on all SRAMs and a comparator on each read port. It performs one
+operation per cycle, so it never reads and writes one address on one edge. March C-
+takes 10 operations per word, which is 640 cycles for 64 words, and it runs with a
+solid and a checkerboard background. With the pipeline of the comparators this comes
+to about 1,300 cycles (plan), within the bound of 2,000 in the specification.
+
+A failing compare sets that SRAM's sticky fail bit. The bits are read in the BIST
+registers, and ``bist_pass`` is high at the end of the run when none is set. A run
+starts only when the engine is idle, from a register write or at the first idle
+cycle in which the ``bist_start`` level is high. When a first word and a start meet
+in one idle cycle, the first word wins. The pin starts one run per assertion, and
+done and pass then hold until the next run or ``rst_n``. While the BIST runs the
+collars give it the SRAM ports, object words are dropped, ``res_valid`` stays low
+and vertex words go on into the weight table. No clearing is needed afterwards,
+because the occupancy map masks the grid and the candidate SRAM is written before it
+is read.
+
+Scan
+^^^^
+
+The flops are SDFH scan flops. The scan flops counted in the outline form 16 chains
+of about 625 flops, balanced within 5%, which shift in about 6.25 us at 100 MHz. The
+chains are stitched by location after placement by the project's own script, because
+the flow's scan insertion does not serve ASAP7. The SDFH flop drives the chain from
+its inverting QN output, so the chain data inverts at every flop and the pattern
+generator must know each chain's inversion. A chain that passes from one clock to
+the other gets a lockup latch. The scan ports exist in the RTL from the start, with
+``scan_out`` tied low until the chains are stitched.
+
+In test mode each collar bypasses its SRAM. It holds the SRAM's read and write
+enables low and replaces the read data with the collar's registered write data, so
+the logic on both sides of each SRAM is controlled and observed by scan, and scan
+never makes an SRAM see a read and a write of one address on one edge. The clock
+gates (ICG cells behind a wrapper) take ``scan_en`` as their test enable, so the
+gated clocks run during shift.
+
+Modes
+^^^^^
+
+Each mode has an SDC file. Case analysis holds only what the mode fixes, so that the
+paths the mode uses are all timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Timed
+   * - func
+     - ``clk`` 1.0 ns, ``axi_clk`` 2.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - The functional paths, and the switch between the functional and BIST
+       ports of the collars, since the BIST select is left free
+   * - scan_shift
+     - ``clk`` and ``axi_clk`` 10 ns
+     - ``test_mode`` = 1
+     - Shift and capture, the capture paths through the SRAM bypass included,
+       since ``scan_en`` is left free
+   * - bist
+     - ``clk`` 1.0 ns, ``axi_clk`` 2.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0, BIST select active
+     - The BIST paths to and from the SRAMs at speed
+
+Clocks and timing
+-----------------
+
+``clk`` runs the whole design except the AXI slave and its registers, which run on
+``axi_clk``. Both come from one root with rising edges aligned, and every path
+between them is timed as a synchronous path. The chip may deliver the two clocks to
+the block's pins with an arrival difference of up to 25 ps, in either direction.
+That difference is added to the uncertainty of all paths between the two clocks, for
+setup and for hold, in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Paths
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Within ``clk`` or within ``axi_clk``
+     - 30 ps
+     - 8 ps
+   * - Between ``clk`` and ``axi_clk``, either direction
+     - 55 ps
+     - 33 ps
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and at FF. The SRAM
+has only a typical Liberty view, so its arcs take a 10% derate, and each figure that
+rests on them is an estimate. At most 32% of the cells may be SLVT, and LVT cells
+are unrestricted. The port budgets are given in COLUMNAR-ISO integration notes,
+section "Port budgets".
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+The outline is a 2:1 rectangle with the long edge north, sized for 46% utilization
+of standard cells and SRAMs over the core. It is derived from the first synthesis
+and fixed at RTL freeze. The plan values are below. The SRAM area follows from the
+macro's abstract and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Plan value
+   * - Scan flops, 10,000 at 0.36 um2 (SDFHx1, 1.35 x 0.27 um)
+     - 3,600 um2
+   * - Other cells, about 40,000
+     - 3,400 um2
+   * - Standard cells
+     - about 7,000 um2
+   * - SRAMs, 17 x 8.36 x 28 um
+     - 3,979 um2
+   * - Cells and SRAMs
+     - about 10,980 um2
+   * - Core at 46%
+     - about 23,870 um2
+   * - 2:1 core, w = 2h and 2h^2 = 23,870 um2
+     - 218.5 x 109.2 um
+   * - On whole rows and sites (405 rows of 0.27 um, 4,050 sites of 0.054 um)
+     - 218.7 x 109.35 um, 45.9%
+
+So the core is near 220 x 110 um. The die adds a small margin for the pins.
+
+Macro placement
+^^^^^^^^^^^^^^^
+
+Each cone read brings a word from all sixteen banks into one adder tree in each
+cycle, so the bank placement sets the wire length of the critical read path. The
+sixteen grid banks form one cluster of two rows of eight, with the adder tree in a
+band between the rows. In each row the banks stand in mirrored pairs whose pin edges
+face each other across a shared pin channel, where the two collars sit. Pairs stand
+back to back. The read data of each bank thus runs down its pin channel into the
+tree band, and the paths from all banks are short and alike.
+
+The macro's signal pins are on its west edge on M4, and its read data pins are at
+the south end of that edge. The west bank of a pair is therefore flipped about the y
+axis, so that its pins face east. The north row is placed upright and the south row
+is flipped about the x axis, which brings the read data of both rows to the tree
+band.
+
+Channels between SRAMs are either at least 15 um wide, with tap cells, or fully
+blocked, because short rows beside a macro get no tap otherwise. The plan below
+meets this with 15 um pin channels, abutted backs and a 20 um tree band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Plan value
+   * - Pair, 8.36 + 15 + 8.36 um
+     - 31.72 um wide
+   * - Row of four pairs, backs abutted
+     - 126.88 x 28 um
+   * - Cluster, two rows and the tree band
+     - 126.88 x 76 um
+
+The candidate SRAM sits east of the cluster at the height of the tree band, between
+the object input and the cone address logic, upright with its pins facing the
+cluster and at least 15 um from the nearest bank. The placement, halos and pin
+channels are written as scripts that find the SRAMs by query.
+
+Pins
+^^^^
+
+The north edge carries the three streams, west to east in the correlator's order,
+result, vertex and object, each LSB first. The result pins sit above the output
+stage and the object pins above the input stage. The west edge carries AXI4-Lite,
+the clocks and resets, and the scan and BIST pins, with the clock pins near the
+middle of the edge. North pins are on M5 and west pins on M4. The exact order is
+given in COLUMNAR-ISO integration notes, section "North pin order".
+
+Power grid
+----------
+
+Signals use M1 to M7. The supply grid has rails on M1 and M2 along the rows, straps
+on M5, M6 and M7 over the logic and over the SRAMs, and a mesh on M8 and M9. The
+SRAMs block M1 to M4 only, so the M5 straps cross them and pick up their supply pins
+on M4, and signals can pass over them on M5 to M7. The static IR analysis feeds each
+supply at points on its M9 straps on a 50 um pitch, as bumps would, which gives
+about a dozen feed points per supply over the core. The grid is sized for 2.5%
+static drop at those points, which keeps margin on the specification's limit of 3%.
+The analysis counts each SRAM as 1.5 mW (estimate, abstract model) and the logic at
+the activity of the sustained workload run.
+
+Clock tree
+----------
+
+The ``clk`` tree drives the flops of the clk domain and the 34 SRAM clock pins from
+one root at the west edge. The SRAM clock pins hang on the same tree as their collar
+registers, not on a separate macro tree, so the collar-to-SRAM paths see only local
+skew. The clock gates sit on the weight table halves, the occupancy map, the tile
+collection and median logic, the configuration copy and the BIST. The ``axi_clk``
+tree is small, and its insertion delay is matched to that of ``clk`` so that paths
+between the domains see little skew inside the block. The project's scripts report
+skew and insertion delay per clock.
+
+Estimates
+---------
+
+Figures that rest on the abstract SRAM model are estimates. This covers the
+SRAM timing arcs with their derate, the SRAM power of 17 x 1.5 mW = 25.5 mW, the
+static IR drop, and the SRAM area in the outline. The cell counts, areas, chain
+lengths, pipeline depths and BIST cycle count in this plan are plan values until
+they are measured, and the measured figures are reported in the README and the run
+records.

@@ -1,0 +1,68 @@
+# SRAM clock buffers, port budgets from the built tree, timing repair
+
+# The collar register that drives an SRAM input pin, through buffers and inverters.
+proc address_register {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $source
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} break
+    set net [[$source findITerm A] getNet]
+  }
+  error "no collar register drives [$inst getName]/$pin"
+}
+
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the net one
+# level above the leaf that clocks its collar's read address register. The SRAM then sees
+# about its collar's clock latency, and the leaf does not carry the SRAM's 50 fF. The
+# buffer is as strong as a leaf buffer of the tree, so that its delay is a leaf's too.
+# The write registers are no guide, since synthesis merges the collars' equal ones.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  set leaf [[[address_register $inst raddr_in[0]] findITerm CLK] getNet]
+  set source $leaf
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] connect $net
+  }
+
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set macro_box [$inst getBBox]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {[$pin_box xMin] == [$macro_box xMin]} {
+    set x [expr {[$pin_box xMin] - $step}]
+  } else {
+    set x [expr {[$pin_box xMax] + $step}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

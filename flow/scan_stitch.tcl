@@ -1,0 +1,218 @@
+# Scan chains: 16 chains stitched by location after global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains 16
+set ::clock_roots [dict create]
+
+# The port a clock net comes from, through buffers, inverters and clock gates.
+proc clock_root {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_roots $name]} {
+    return [dict get $::clock_roots $name]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      dict set ::clock_roots $name [$bterm getName]
+      return [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock net $name has no driver"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+  } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    set root [clock_root [[$inst findITerm A] getNet]]
+  } else {
+    error "clock net $name is driven by $master [$inst getName]"
+  }
+  dict set ::clock_roots $name $root
+  return $root
+}
+
+# A flop whose D comes straight from an input port or from a flop of the other clock
+# looks like a synchronizer's first stage, and no chain may end on it.
+proc first_stage {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set own [clock_root [[$flop findITerm CLK] getNet]]
+      return [expr {[clock_root [[$inst findITerm CLK] getNet]] ne $own}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine through bands of 20 rows, so that neighbours in a chain are near each other.
+proc serpentine {flops} {
+  set band_height [expr {5.4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach flop $flops {
+    lassign [center $flop] x y
+    set band [expr {int($y / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc output_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [center $inst] x y
+  lappend flops [list $x [clock_root [[$inst findITerm CLK] getNet]] $inst]
+}
+set count [llength $flops]
+set domains [lsort -unique [lmap entry $flops {lindex $entry 1}]]
+puts "Scan stitch: $count flops on clocks $domains"
+
+# chains
+# Equal slices of the flops sorted from west to east give each chain a vertical strip.
+# Inside a chain the clk flops come first and the axi_clk flops last, so a chain changes
+# clock at most once, through one lockup latch.
+set flops [lsort -integer -index 0 $flops]
+set order {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set members {}
+  foreach domain {clk axi_clk} {
+    set part {}
+    foreach entry [lrange $flops $first $last] {
+      if {[lindex $entry 1] eq $domain} {
+        lappend part [lindex $entry 2]
+      }
+    }
+    lappend members [serpentine $part]
+  }
+  foreach entry [lrange $flops $first $last] {
+    if {[lindex $entry 1] ni {clk axi_clk}} {
+      error "[[lindex $entry 2] getName] is clocked from [lindex $entry 1]"
+    }
+  }
+
+  # Move a first-stage flop away from the end of the chain.
+  set tail [expr {[llength [lindex $members 1]] ? 1 : 0}]
+  set part [lindex $members $tail]
+  set end [expr {[llength $part] - 1}]
+  while {$end > 0 && [first_stage [lindex $part $end]]} {
+    incr end -1
+  }
+  if {[first_stage [lindex $part $end]]} {
+    error "every flop at the end of chain $chain looks like a synchronizer's first stage"
+  }
+  set part [concat [lreplace $part $end $end] [list [lindex $part $end]]]
+  lset members $tail $part
+  lappend order $members
+}
+
+# stitching
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "chain\tposition\tinstance\tclock"
+set lengths {}
+set lockups 0
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [lindex $order $chain] clk_part axi_part
+
+  # chain input, past the port buffer if there is one
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+
+  set position 0
+  set previous ""
+  foreach flop [concat $clk_part $axi_part] {
+    if {$previous ne "" && [lsearch -exact $axi_part $flop] == 0 && [llength $clk_part]} {
+      # The chain passes from clk to axi_clk here. A latch open while clk is low holds the
+      # shifted bit for half a cycle, so skew between the clocks cannot race it through.
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $net
+      lassign [center $previous] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      incr lockups
+    }
+    [$flop findITerm SI] connect $net
+    puts $report "$chain\t$position\t[$flop getName]\t[clock_root [[$flop findITerm CLK] getNet]]"
+    set net [output_net $flop]
+    set previous $flop
+    incr position
+  }
+  lappend lengths $position
+
+  # chain output: the RTL ties scan_out low, through a port buffer if there is one
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set load $bterm
+  set tie_net [$bterm getNet]
+  set driver [$tie_net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set load [[$driver getInst] findITerm A]
+    set tie_net [$load getNet]
+    set driver [$tie_net getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_out\[$chain\] is not tied off in the netlist"
+  }
+  $load disconnect
+  $load connect $net
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $tie_net
+  }
+}
+close $report
+global_connect
+
+# balance
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts "Scan stitch: $chains chains of $shortest to $longest flops, $lockups lockup latches"
+if {$shortest < 0.95 * $longest} {
+  error "scan chains are out of balance: $shortest to $longest flops"
+}

@@ -1,0 +1,93 @@
+// Double-buffered table of vertex weights, 2 halves of 64 entries with a valid flag each.
+// Vertex words go into the back half and lookups read the front half. An accepted first
+// word swaps the halves and a dropped one does not; both clear every valid flag of the
+// half that is back afterwards, except an entry written in that same cycle.
+
+module iso_weight_table (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       write_enable,
+  input  logic [5:0] write_index,
+  input  logic [8:0] write_weight,
+  input  logic       swap,
+  input  logic       drop,
+  input  logic [5:0] read_index,
+  output logic [8:0] read_weight
+);
+
+  logic       front;
+  logic       next_front;
+  logic [1:0] half_write;
+  logic [1:0] half_clear;
+  logic [1:0] half_enable;
+  logic [1:0] half_clk;
+  logic [63:0] write_row;
+  logic [8:0] half_weight [2];
+  logic [1:0] half_valid;
+
+  // half select
+  assign next_front = front ^ swap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front <= 1'b0;
+    end
+    else begin
+      front <= next_front;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      write_row[i] = write_index == 6'(i);
+    end
+  end
+
+  // halves
+  for (genvar h = 0; h < 2; h++) begin : half
+    logic [8:0]  weight [64];
+    logic [63:0] valid;
+
+    // writes and clears go to the half that is back after this edge
+    assign half_write[h] = write_enable & (next_front ^ (h == 1));
+    assign half_clear[h] = (swap | drop) & (next_front ^ (h == 1));
+    assign half_enable[h] = half_write[h] | half_clear[h] | ~rst_n;
+
+    iso_clock_gate u_half_gate (
+      .clk        (clk),
+      .enable     (half_enable[h]),
+      .test_enable(scan_en),
+      .gated_clk  (half_clk[h])
+    );
+
+    always_ff @(posedge half_clk[h]) begin
+      for (int i = 0; i < 64; i++) begin
+        if (half_write[h] && write_row[i]) begin
+          weight[i] <= write_weight;
+        end
+      end
+    end
+
+    always_ff @(posedge half_clk[h]) begin
+      for (int i = 0; i < 64; i++) begin
+        if (!rst_n) begin
+          valid[i] <= 1'b0;
+        end
+        else if (half_write[h] && write_row[i]) begin
+          valid[i] <= 1'b1;
+        end
+        else if (half_clear[h]) begin
+          valid[i] <= 1'b0;
+        end
+      end
+    end
+
+    assign half_weight[h] = weight[read_index];
+    assign half_valid[h] = valid[read_index];
+  end
+
+  // front lookup
+  assign read_weight = half_valid[front] ? half_weight[front] : 9'd0;
+
+endmodule
