@@ -6,7 +6,8 @@ read only the requirements and the plan. They worked concrete cases through it a
 reported the faults they could show. The plan was then corrected, and the corrected
 plan was reviewed again. Each fault is listed below with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Tests
-are runs of the top-level testbench, named by their ``+test`` argument.
+are runs of the top-level testbench, named by their ``+test`` argument. A timing item
+is the sign-off slack check in the named modes, at both corners.
 
 Review of the plan
 ------------------
@@ -29,8 +30,8 @@ Review of the plan
      - Fixed. Each read is compared with every write that lands on or after its
        edge. On a match the SRAM read is held off and the newest such write is
        forwarded, from a holding register once it has left the pipeline.
-     - ``+test=corners`` (repeats of a bin at distances 1 to 8), and the SRAM
-       model's collision check in all runs
+     - ``+test=grid`` (repeats of a bin at distances 1 to 8 and 12), and the SRAM
+       model's collision check in every run
    * - 2
      - A charged candidate on a vertex of weight below one. Its whole pT was
        removed from the cone's primary sum, which holds only its weighted share,
@@ -39,7 +40,7 @@ Review of the plan
      - high
      - Fixed. The candidate's own share (p * w) >> 8 is stored with it and
        removed, and each part is clamped at zero before the two are added.
-     - ``+test=corners``, ``+test=workload``
+     - ``+test=grid`` (own-share clamps), ``+test=workload``
    * - 3
      - A BIST start in mid-event. The BIST took the SRAM ports while the schedule
        went on, March data left as valid results, and new events wrote into ports
@@ -49,7 +50,7 @@ Review of the plan
        any other time gets SLVERR and the pin waits for the first idle cycle.
        While it runs, object words are dropped and recorded and ``res_valid``
        stays low.
-     - ``+test=bist``, ``+test=bist_start``
+     - ``+test=bist`` (starts during a run and while busy)
    * - 4
      - Error and BIST registers on ``axi_clk``. A one-cycle error pulse between two
        ``axi_clk`` edges was missed, four dropped words counted as two, and a BIST
@@ -57,21 +58,22 @@ Review of the plan
      - high
      - Fixed. These registers live on ``clk`` and are reached by request and
        acknowledge. An access to them gets SLVERR while ``rst_n`` is low.
-     - ``+test=errors``, ``+test=axi``, ``+test=resets``
+     - ``+test=counters`` (each counter to saturation), ``+test=axi``,
+       ``+test=reset_core`` (SLVERR under ``rst_n``)
    * - 5
      - A vertex weight above 256. The pileup share came out negative, wrapped and
        saturated the bin, and the bin's tile sum spoiled its region's density.
      - medium
      - Fixed. The weight is clamped to 256 at the vertex input and recorded as a
        weight error.
-     - ``+test=errors``
+     - ``+test=stream`` (weight clamps)
    * - 6
      - A vertex sent for an earlier event but not for the current one. Its old
        weight was still in the reused half of the table and was used.
      - medium
      - Fixed. Each entry has a valid bit, cleared when its half becomes the back
        half, and an invalid entry reads as zero.
-     - ``+test=corners``
+     - ``+test=stream`` (stale weights over three events)
    * - 7
      - A candidate at the sector's edge. The full-cone correction was subtracted
        although part of the cone lies outside the sector, so the isolation came
@@ -80,7 +82,7 @@ Review of the plan
      - Fixed. The area table holds an area per cone bin for each eta row, and the
        correction is multiplied by the candidate's count of cone bins in the
        sector.
-     - ``+test=corners``
+     - ``+test=grid`` (sector edges and corners)
    * - 8
      - A first word soon after ``rst_n`` is released. The event ran on a weight
        table that had missed part of its preload, and nothing recorded it.
@@ -88,42 +90,44 @@ Review of the plan
      - Fixed. A first word is accepted only from the 65th cycle after release, and
        an earlier one is dropped and recorded. Vertex words are taken from the
        first cycle.
-     - ``+test=resets``
+     - ``+test=stream`` (reset hold-off), ``+test=reset_core`` (hold-off of 64
+       cycles)
    * - 9
      - The locked cell ceiling is far above the planned 50,000 cells, so a netlist
        well beyond the plan would pass.
      - medium
      - Not changed. The 50,000 is an estimate, and synthesis settings alone move a
-       count by half, so the ceiling is a guard against a runaway netlist.
-       TILES_PER_REGION sets the size toward 50,000, and the count of each
-       synthesis is reported.
-     - synthesis count in runs/
+       count by half, so the ceiling is a guard against a runaway netlist. The
+       count of each synthesis is reported.
+     - sign-off size check, and the cell count of each synthesis in the run
+       records
    * - a
      - A dropped first word cleared the occupancy map, swapped the weight table or
        copied the configuration under a running event.
      - low
      - Fixed. Only an accepted first word does these.
-     - ``+test=errors``
+     - ``+test=stream`` (busy drops)
    * - b
      - An event without candidates could end early and let the next first word in
        before the schedule's end.
      - low
      - Fixed. The engine stays busy to the fixed end of the schedule, whatever the
        event holds.
-     - ``+test=corners``
+     - ``+test=stream`` (empty events)
    * - c
      - A configuration copy taken during an AXI reset loaded reset values into a
        running event.
      - low
      - Fixed. No copy is taken while ``axi_rst_n`` is low, and the event keeps the
        previous copy.
-     - ``+test=resets``
+     - ``+test=reset_axi`` (copy kept)
    * - d
      - The BIST select held by case analysis in the functional mode, so the
        collars' switch between the functional and BIST ports was timed in no mode.
      - low
      - Fixed. The functional mode leaves the BIST select free.
-     - sign-off timing, mode func
+     - timing, mode func, whose only case analysis holds ``scan_en`` and
+       ``test_mode`` at 0
    * - e
      - Scan shift driving an SRAM with a read and a write of one address on one
        edge.
@@ -135,61 +139,71 @@ Review of the plan
      - low
      - Fixed. The estimate is about 7,000 um2, which gives a core near
        220 x 110 um.
-     - synthesis count in runs/
+     - cell area of each synthesis in the run records, and the utilization check
+       of the placed design
    * - g
      - The latency was counted at TILES_PER_REGION = 16, while the median is deepest
        at 32.
      - low
-     - Fixed. The schedule puts the last result in cycle 407 for each
-       TILES_PER_REGION, and the density unit has a deadline that it must meet at
-       8, 16 and 32.
-     - ``+test=workload`` at each TILES_PER_REGION that is synthesized
+     - Fixed. The density unit keeps the median by insertion, one tile per cycle,
+       so it stores each density one cycle after the region's last tile sum at 8,
+       16 and 32 alike, and the last result is in cycle 407 at each value.
+     - ``+test=workload`` (latency 407 cycles at 16, the value built)
 
 Second review of the plan
 -------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 33 20
+   :widths: 5 30 8 8 29 20
 
    * - Case
      - Failing case
      - Severity
-     - Fix
+     - Outcome
+     - Change
      - Covered by
    * - 1
      - A first word dropped after its vertex weights were sent. The halves did not
        swap, the dropped event's weights stayed valid in the back half, and the
        next accepted event used them.
      - medium
-     - Fixed. A dropped first word clears the valid bits of the back half.
-     - ``+test=errors``
+     - fixed
+     - A dropped first word clears the valid bits of the back half.
+     - ``+test=stream`` (weights of a dropped event)
    * - 2
      - Scan capture through the SRAM bypass. The scan mode held ``scan_en`` at 1, so
        the capture paths were timed in no mode.
      - medium
-     - Fixed. The scan_shift mode holds only ``test_mode`` = 1 and leaves ``scan_en``
+     - fixed
+     - The scan_shift mode holds only ``test_mode`` at 1 and leaves ``scan_en``
        free, so shift and capture are both timed.
-     - sign-off timing, mode scan_shift
+     - timing, mode scan_shift, whose only case analysis is
+       ``set_case_analysis 1 [get_ports test_mode]``
    * - 3
      - The chip delivers ``clk`` and ``axi_clk`` with some skew at the block's pins,
        and the paths between the two clocks had no margin for it.
      - high
-     - Fixed. 25 ps is added to the setup and hold uncertainty of every path
-       between the clocks in every mode, and the integration notes require the
-       chip to keep the difference within it.
-     - sign-off timing, modes func, scan_shift and bist
+     - fixed
+     - 25 ps is added to the setup and hold uncertainty of every path between the
+       clocks in every mode, and the integration notes require the chip to keep
+       the difference within it.
+     - timing, modes func, scan_shift and bist, each SDC with
+       ``set_clock_uncertainty -setup 55`` and ``-hold 33`` from ``clk`` to
+       ``axi_clk`` and back
    * - 4
      - A BIST start and a first word in the same idle cycle. Both would take the
        SRAM ports.
      - high
-     - Fixed. The first word wins. A start from the pin waits for the next idle
-       cycle, and a start by register write gets SLVERR.
-     - ``+test=bist_start``
+     - fixed
+     - The first word wins. A start from the pin waits for the next idle cycle, and
+       a start by register write gets SLVERR.
+     - ``+test=bist`` (pin rising with a first word)
    * - 5
      - ``bist_start`` held high. The BIST restarted at each idle cycle, so done and
        pass kept changing and events were dropped.
      - medium
-     - Fixed. The pin starts one run per assertion, and done and pass hold until
-       the next run.
-     - ``+test=bist_start``
+     - fixed
+     - The pin starts one run per assertion, and done and pass hold until the next
+       run.
+     - ``+test=bist`` (pin held high)

@@ -177,7 +177,7 @@ The BIST can be run from the pins alone.
 3. Drive ``bist_start`` high. The run starts at the first idle cycle, at once when
    no event is in progress, and ``bist_done`` falls.
 4. Wait for ``bist_done`` to rise. The specification bounds the run at 2,000 cycles,
-   and the plan expects about 1,300.
+   and the plan expects 1,287.
 5. Read ``bist_pass`` while ``bist_done`` is high. It is 1 when all SRAMs passed.
 6. Drive ``bist_start`` low before the next run. A pin held high starts one run
    only.

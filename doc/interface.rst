@@ -118,10 +118,11 @@ Ports
      - Scan chain outputs, tied low in the RTL and driven once the chains are stitched
 
 The three streams are valid-only and have no backpressure. Data bits are ignored
-in a cycle where their valid is low. All ports are registered at the block
-boundary, so an input reaches logic one edge after it is sampled and an output
-comes straight from a flip-flop. ``scan_en`` and ``test_mode`` must be low in
-functional operation and during BIST.
+in a cycle where their valid is low. Every output comes straight from a flip-flop.
+The streams, ``rst_n`` and ``bist_start`` are registered at the block boundary, so
+they reach logic one edge after they are sampled. The AXI4-Lite inputs and
+``axi_rst_n`` go straight to the slave's handshake logic and flops. ``scan_en`` and
+``test_mode`` must be low in functional operation and during BIST.
 
 Data formats
 ------------
@@ -237,7 +238,8 @@ set) and then follows a fixed schedule counted from its cycle 0.
      - Port behaviour
    * - 0 to 255
      - Object words of the event are taken: the first word and any valid word
-       without ``first``. Valid may be low in any of these cycles.
+       without ``first``. Valid may be low in any of these cycles. A dropped
+       first word ends this window early (section "Dropped words and errors").
    * - 256 and later
      - A valid word without ``first`` is dropped and recorded as a dropped word.
    * - 344 + k
@@ -300,7 +302,7 @@ The grid is cut into 64 tiles of 4 x 4 bins. Tile ``t`` covers eta
 ``4 * (t % 8) + 3``. A tile sum is the sum of the neutral and pileup sums of its
 16 bins (21 bits, no saturation).
 
-A region is ``TILES_PER_REGION`` consecutive tiles (planned 16, so 4 regions).
+A region is ``TILES_PER_REGION`` consecutive tiles (16 as built, so 4 regions).
 A candidate at eta ``e`` is in region ``e / (TILES_PER_REGION / 2)``. The
 region's density ``D`` is, by the ``DENSITY_MODE`` register:
 
@@ -340,12 +342,12 @@ number of cone bins inside the sector, 3 to 12.
      - ``128 * iso <= TIGHT * pt``
 
 Configuration (``DENSITY_MODE``, ``LOOSE``, ``TIGHT`` and the area table) is
-copied from the AXI registers at each accepted first word, but only while
-``axi_rst_n`` is high. The copy takes the registers as they stand in cycle 1 of
-the event, so a write whose response comes before cycle 0 is always used and a
-write after cycle 1 only affects later events. An event whose cycle 1 falls while
-``axi_rst_n`` is low keeps the previous copy.
-The copy is reset by ``rst_n`` to the registers' reset values.
+copied from the AXI registers at each accepted first word. The copy takes the
+registers as they stand in cycle 1 of the event, so a write whose response comes
+before cycle 0 is always used and a write after cycle 1 only affects later events.
+An event keeps the previous copy instead when ``axi_rst_n`` was low in the axi_clk
+cycle before the one that holds its cycle 1. The copy is reset by ``rst_n`` to the
+registers' reset values.
 
 Dropped words and errors
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -356,6 +358,15 @@ released. After a dropped first word every later valid word without ``first`` is
 dropped too, without further record, until the next first word. A valid word
 without ``first`` when no event has been accepted since reset is dropped and
 recorded as a dropped word.
+
+A first word dropped in cycles 1 to 255 of an accepted event ends that event's
+deposit window, so the event's later words are dropped without record. The event
+itself keeps its schedule. The words taken before the dropped first word are
+deposited and stored, and each stored candidate gives its result in cycle 344 + k.
+
+A first word that meets two of the conditions records both bits. The only such case
+is a first word in the 64 cycles after ``rst_n`` is released while a BIST run started
+in them is going, which records ``EVENT_BIST`` and ``EVENT_RESET``.
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +400,7 @@ BIST
 ----
 
 The BIST runs March C- with two data backgrounds on all 17 SRAMs at once and
-takes fewer than 2,000 cycles. It can start only when the engine is idle: not
-busy, no BIST running, ``rst_n`` high, and no first word accepted in that cycle.
-When a first word and a start meet in one cycle, the first word wins.
-
-It is started in either of two ways:
+takes fewer than 2,000 cycles. It is started in either of two ways:
 
 - a write of 1 to ``BIST_CONTROL.START``, which gets SLVERR and has no effect when
   the engine is not idle;
@@ -402,16 +409,31 @@ It is started in either of two ways:
   started. After ``rst_n`` the pin counts as having been seen low, so a pin held
   high through reset starts one run. Holding the pin high starts exactly one run.
 
-``bist_done`` falls when a run starts and rises when it ends, and then holds with
-``bist_pass`` until the next run starts or ``rst_n`` is asserted. ``bist_pass`` is
-1 when no SRAM failed. While a run is going, object words are dropped and
-recorded, ``res_valid`` stays low, and vertex words go on into the weight table.
-When the pin and a register write would start a run in the same cycle, one run
-starts, the write gets OKAY, and the pin counts as having started it.
+A start is judged in a cycle s, which is the cycle after the one in which
+``bist_start`` is on the port, or the clk cycle that takes the write (section
+"Transfers"). The engine is idle in cycle s when ``rst_n`` was high in cycle s - 1,
+no BIST is running, and no accepted event has its cycle 0 in cycles s - 408 to
+s - 1. A first word on the port in cycle s - 1 that is accepted therefore wins over
+the start, so a pin start waits and a write gets SLVERR. When the pin and a write
+would start a run in the same cycle, one run starts, the write gets OKAY, and the
+pin counts as having started it.
 
-``bist_cycles`` is counted from the cycle in which ``bist_start`` is on the port to
-the first cycle with ``bist_done`` high, and is 1,287. After a register start,
-``bist_done`` rises 1,286 cycles after the clk cycle that takes the write.
+A run started in cycle s has ``bist_done`` low from cycle s + 1 and high from cycle
+s + 1,286. ``bist_done`` and ``bist_pass`` then hold until the next run starts or
+``rst_n`` is asserted. ``bist_pass`` is 1 when no SRAM failed. So ``bist_cycles``,
+counted from the cycle in which ``bist_start`` is on the port to the first cycle
+with ``bist_done`` high, is 1,287.
+
+A first word on the port in cycles s to s + 1,284 is dropped and recorded as
+``EVENT_BIST``, and from cycle s + 1,285 on a first word can be accepted again.
+Words without ``first`` follow the rules of section "Dropped words and errors". No
+deposit window is open during a run, so such a word is recorded as ``WORD`` unless
+it follows a dropped first word. ``res_valid`` stays low, and vertex words go on
+into the weight table.
+
+While a run is going, ``BIST_STATUS`` reads running 1, done 0 and pass 0, and
+``bist_pass`` is 0. ``BIST_FAIL`` is cleared when the run starts and sets the bit of
+an SRAM as soon as one of its compares fails, so it is final only once done is 1.
 
 Resets
 ------
@@ -423,23 +445,25 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` low
-     - ``rst_n`` is sampled like every other input, so the clk domain is in reset
-       in the cycle after each cycle in which ``rst_n`` is low, and outputs take
-       their reset values from the second cycle with ``rst_n`` low. A word is judged
-       together with the ``rst_n`` of its own cycle. The streams and ``bist_start`` are ignored and ``res_valid`` is low. An event
-       in progress and a BIST run are abandoned. Error status, counters, BIST
-       status, the weight table's valid bits and the configuration copy are
-       reset. AXI accesses to registers in the clk domain get SLVERR and have no
-       effect. The AXI slave and the configuration registers are unaffected.
+     - The clk domain is in reset in the cycle after each cycle in which
+       ``rst_n`` is low. When ``rst_n`` is first low in cycle r, ``res_valid``,
+       ``res_data``, ``bist_done`` and ``bist_pass`` are 0 from cycle r + 2. A word
+       is judged together with the ``rst_n`` of its own cycle. The streams and
+       ``bist_start`` are ignored. An event in progress and a BIST run are
+       abandoned. Error status, counters, BIST status, the weight table's valid
+       bits and the configuration copy are reset. AXI accesses to registers in
+       the clk domain get SLVERR and have no effect. The AXI slave and the
+       configuration registers are unaffected.
    * - ``rst_n`` released
      - Vertex words are taken from the first cycle with ``rst_n`` high. A first word
        is accepted only from the 65th such cycle; an earlier one is dropped and
        recorded as ``EVENT_RESET``.
    * - ``axi_rst_n`` low
-     - The AXI slave accepts nothing (all ready and response valid outputs low),
-       an access in progress is abandoned, and the configuration registers take
-       their reset values. The core goes on with the configuration it copied
-       last, and takes no new copy.
+     - The AXI slave accepts nothing, an access in progress is abandoned, and the
+       configuration registers take their reset values. When ``axi_rst_n`` is
+       first low in axi_clk cycle a, every AXI4-Lite output is 0 from cycle
+       a + 1. The core goes on with the configuration it copied last, and takes
+       no new copy (section "Isolation").
    * - ``axi_rst_n`` released
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise in the second
        axi_clk cycle with ``axi_rst_n`` high. An access presented in the first
@@ -451,7 +475,7 @@ AXI4-Lite registers
 The slave has a 12-bit byte address and 32-bit data. Addresses are word aligned
 (bits 1:0 are ignored). ``s_axi_wstrb`` is honoured per byte: a byte whose strobe is
 low is not written, and for a write-one-to-clear register it clears nothing.
-Unmapped addresses answer SLVERR, with read data 0. Unused bits read as 0.
+Unmapped addresses answer SLVERR. Unused bits read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -536,17 +560,18 @@ its address (AW) and its data (W) have been taken, in either order or in the
 same cycle. ``s_axi_awready`` and ``s_axi_wready`` fall once their half is taken
 and are high again in the cycle after the handshake on B. ``s_axi_arready`` falls
 once AR is taken and is high again in the cycle after the handshake on R.
-Responses are OKAY (0) or SLVERR (2).
+Responses are OKAY (0) or SLVERR (2), and a read answered with SLVERR returns
+data 0.
 
 Let h be the axi_clk cycle of an access's last handshake on AW, W or AR. With no
 other access ahead of it, its response is valid in cycle h + 2 for a register in
 the axi_clk domain and in cycle h + 3 for one in the clk domain. Registers in the
-clk domain are reached through a request to the core, which makes the access on
-the clk edge one clk cycle after the axi_clk edge on which the slave passes it
-on. The access gets SLVERR and has no effect when ``rst_n`` was low in the clk cycle
-before that edge,
-and the idle condition for ``BIST_CONTROL.START`` is judged in the clk cycle that
-ends with that edge.
+clk domain are reached through a request to the core. The slave passes the request
+on at an axi_clk edge, and the core makes the access at the next clk edge, one clk
+cycle later. The access gets SLVERR and has no effect when ``rst_n`` was low in the
+clk cycle that ends with the axi_clk edge. The idle condition for
+``BIST_CONTROL.START`` is judged in the clk cycle that ends with the access edge,
+which we call the clk cycle that takes the write.
 
 One access is served at a time, and a write whose AW and W have both been taken
 is served before a read that is waiting. So a read returns the value of a write

@@ -74,124 +74,290 @@ Event schedule
 --------------
 
 Cycles are counted as in COLUMNAR-ISO interface, section "Clocks and cycles", with
-cycle 0 the cycle in which the first word is on ``obj_data``. Inside the block we
-also number rising edges by the cycle they start. Edge n ends cycle n - 1, and a
-register loaded at edge n holds its value during cycle n. The pin register thus
-takes the first word at edge 1. The schedule runs from cycle 0 of an accepted event
-and does not depend on what the event holds.
+cycle 0 the cycle in which the first word is on ``obj_data``. A register that loads
+at the end of cycle n shows its value in cycle n + 1, so the pin register holds the
+first word in cycle 1. A request to an SRAM is registered in its collar at the end of
+the cycle in which it is made, and the SRAM acts at the end of the next cycle. The
+schedule runs from cycle 0 of an accepted event and does not depend on what the
+event holds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 48
+   :widths: 18 22 60
 
    * - Phase
-     - Cycles or edges
+     - Cycles
      - What happens
    * - Vertex preload
-     - cycles -64 to -1
+     - -64 to -1
      - Weights are written into the back half of the weight table
    * - Deposit
-     - words in cycles 0 to 255
+     - words in 0 to 255
      - One read-modify-write of one bank per object word
    * - Drain
-     - SRAM edges up to 264
-     - The last deposit write lands at the end of cycle 263 at the latest
+     - up to the end of 263
+     - The last deposit write reaches its SRAM
    * - Tile reads
-     - SRAM edges 265 to 328
-     - Tile t is read at edge 265 + t from address t of all banks
-   * - Density wait
-     - 15 - L edges
-     - The density of the last region settles
+     - requests in 263 to 326
+     - Tile t is requested in cycle 263 + t from address t of all banks
+   * - Density
+     - up to 336
+     - The density of the last region is in its register from cycle 336
+   * - Candidate reads
+     - requests in 329 to 392
+     - Candidate k is requested from the candidate SRAM in cycle 329 + k
    * - Cone reads
-     - SRAM edges 344 - L to 407 - L
-     - Candidate k is read at edge 344 + k - L
+     - requests in 333 to 396
+     - The cone of candidate k is requested in cycle 333 + k
    * - Results
-     - cycles 344 to 407
+     - 344 to 407
      - Result k is on the port in cycle 344 + k
+   * - Busy
+     - 2 to 408
+     - The sequencer holds the engine busy, so the first word that can be
+       accepted is on the port in cycle 408
 
-Here L is the depth of the cone pipeline, counted in edges from the SRAM read edge
-of a cone to the output register that shows its result. The candidate SRAM is read a
-few edges ahead of each cone read, because the cone address is formed from the
-candidate's eta and phi. Those reads may overlap the tile reads, since the candidate
-SRAM is a macro of its own. All reads of an event are done by edge 407 - L, before
-the next first word can be accepted in cycle 408 and clear the occupancy map.
+The tile reads start only after the last deposit write has reached its SRAM, so the
+readout takes the grid read ports without arbitration. The last cone read is done at
+the end of cycle 397, before the next event's first word can clear the
+occupancy map at the end of cycle 409.
 
 Latency budget
 ^^^^^^^^^^^^^^
 
-The three phases that move one word per edge take 256 + 64 + 64 = 384 edges. The
-last result is in cycle 407, so 23 edges are left for the pipeline stages of the
-event. They fall into two parts. The deposit drain has 8 edges, from the pin
-register of the last word (edge 256) to its SRAM write (edge 264). The readout has
-15 edges beyond its 128 reads, shared between the wait for the density and the cone
-pipeline.
+The last result is on the port in cycle 407, so the chain from the first word to it
+passes 407 clock edges, those at the ends of cycles 0 to 406. Three phases move one
+word per edge and take 384 of them. The other 23 are the pipeline stages that the
+chain passes once: 8 for the deposit drain, 6 while the last density settles, and 9
+for the cone pipeline of the last candidate. The specification allows 410 cycles, so
+3 are spare.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 46 30 24
 
    * - Segment
-     - First edge
-     - Last edge
+     - Edges at the end of cycles
      - Edges
-   * - Deposit words at the pin register
-     - 1
+   * - Deposit words into the pin register
+     - 0 to 255
      - 256
-     - 256
-   * - Deposit drain
-     - 257
-     - 264
+   * - Deposit drain, up to the last SRAM write
+     - 256 to 263
      - 8
-   * - Tile reads
-     - 265
-     - 328
+   * - Tile reads at the SRAMs
+     - 264 to 327
      - 64
    * - Density wait
-     - 329
-     - 343 - L
-     - 15 - L
-   * - Cone reads
-     - 344 - L
-     - 407 - L
+     - 328 to 333
+     - 6
+   * - Cone reads at the SRAMs
+     - 334 to 397
      - 64
-   * - Cone pipeline of the last candidate
-     - 408 - L
-     - 407
-     - L
+   * - Cone pipeline of the last candidate, up to the output register
+     - 398 to 406
+     - 9
 
-The planned drain follows the pin register with the input stage's word register,
-where the word is judged, the weight lookup with bank and address, the collar's read
-registers, the SRAM read, the old-word register, the sum register and the collar's
-write registers, after which the SRAM writes at edge 264. The multiply runs beside
-the SRAM read. The last word thus reads its bin at SRAM edge 260 and writes it four
-edges later, and this distance of four sets the forwarding window below.
-
-The planned cone pipeline has L = 9. After the SRAM read come the read data register
-and four adder levels, three stages of isolation, and the output register. The cone
-reads then run at edges 335 to 398 and the density wait has 6 edges. The correction
-product D * AREA * count is formed beside the adder tree, in a carry-save multiplier
-that takes the region's density from its register at edge 338 for candidate 0. The
-density of the last region must therefore be in its register by edge 337.
-
-This deadline binds the density unit. The last tile is read at edge 328 and becomes
-a tile sum at edge 334, after the read data register, the four adder levels and the
-add of the two lanes. That leaves three edges for the median and the density
-register. A sorting network of 32 inputs is at least 14 compare levels deep, so a
-network that starts only after the region's last tile cannot fit. The density unit
-therefore keeps the region's tile sums in order as they arrive, one per cycle, by
-insertion, and stores the density one edge after the last tile sum. The deadline
-must hold for 8, 16 and 32.
-
-The last result in cycle 407 is within the specification's 410 cycles, and an event
-every 408 cycles fits the 450-cycle slot.
+The density wait follows from the density unit. The sum of tile 63 is in its register in cycle
+334, the density unit inserts it into the region's sorted list at the end of that
+cycle and stores the density at the end of cycle 335. Candidate 0 takes its region's
+density at the end of cycle 337, so one cycle is spare. A sorting network of 32
+inputs is at least 14 compare levels deep and could start only after the region's
+last tile, which would not fit. The density unit therefore keeps the smallest half
+of the region's tile sums in order as they arrive, one tile per cycle, and this takes
+the same cycles at 8, 16 and 32.
 
 Pipeline stages
 ^^^^^^^^^^^^^^^
 
-This section is filled from the RTL with the register stages of each unit and the
-edges at which the first and the last word of an event pass them. The split above is
-the plan for it, and the stages must fit the two budgets of 8 and 15 edges at each
-TILES_PER_REGION.
+The tables give the register stages as built. Each row is a cycle, with the work
+done in it and what is registered at its end. A deposit word is on the port in cycle
+c, so the last word (c = 255) writes its bin at the end of cycle 263.
+
+.. list-table:: Deposit, word on the port in cycle c
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Cycle
+     - Work
+     - Registered at the end
+   * - c
+     - Word on the port
+     - Pin registers
+   * - c + 1
+     - Accept or drop, deposit window, candidate index
+     - Word registers, and at an accepted first word the weight table swap, the
+       occupancy clear and the configuration copy
+   * - c + 2
+     - Weight lookup in the front half
+     - Bin, pT and weight
+   * - c + 3
+     - Bin compared with the deposits 1 to 4 ahead, SRAM read request (held off on
+       a match), partial products of pT and weight
+     - Collar read registers, partial products
+   * - c + 4
+     - Primary share from the partial products
+     - SRAM read, occupancy bit of the bin, share
+   * - c + 5
+     - 16:1 bank select, occupancy mask, the three deltas, candidate write request
+     - Old word and deltas, collar write registers of the candidate SRAM
+   * - c + 6
+     - Older-write select, three saturating adds, 2:1 select against the loop
+       result
+     - Sum register, holding registers, candidate SRAM write
+   * - c + 7
+     - Grid write request
+     - Collar write registers, occupancy bit set
+   * - c + 8
+     -
+     - SRAM write
+
+A later deposit to the same bin takes the earlier sum by its distance d in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - d
+     - Earlier sum taken from
+     - Reason
+   * - 1
+     - Sum register, through the loop's 2:1 select
+     - The earlier sum is formed in the cycle before
+   * - 2, 3
+     - Holding register d, ahead of the loop's select
+     - The earlier write has not reached the SRAM when the later read is made
+   * - 4
+     - Holding register 4, with the SRAM read held off
+     - The earlier write lands on the later read's edge
+   * - 5 or more
+     - SRAM
+     - The earlier write landed before the later read
+
+.. list-table:: Tile t
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Cycle
+     - Work
+     - Registered at the end
+   * - 262 + t
+     - Tile read decoded from the slot counter
+     - Read request to all banks at address t
+   * - 263 + t
+     -
+     - Collar read registers
+   * - 264 + t
+     -
+     - SRAM read, occupancy bits
+   * - 265 + t
+     - Words at the SRAM ports
+     - Read data register
+   * - 266 + t to 269 + t
+     - Occupancy mask, then four adder levels on two lanes
+     - One level per cycle
+   * - 270 + t
+     - Neutral and pileup lanes added
+     - Tile sum
+   * - 271 + t
+     - Insertion into the region's sorted list, running sum
+     - Sorted list, running sum
+   * - 272 + t
+     - Median or mean, at the region's last tile
+     - Region density
+
+.. list-table:: Candidate k, with q = 333 + k
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Cycle
+     - Work
+     - Registered at the end
+   * - 328 + k
+     - Candidate read decoded from the slot counter
+     - Candidate SRAM read request at address k
+   * - 329 + k
+     -
+     - Collar read registers
+   * - 330 + k
+     -
+     - SRAM read
+   * - 331 + k
+     - Candidate word at the SRAM port
+     - Candidate register
+   * - 332 + k
+     - Cone window: bank addresses, enables and in-sector count
+     - Grid read request, candidate fields
+   * - q
+     -
+     - Collar read registers
+   * - q + 1
+     -
+     - SRAM read, occupancy bits
+   * - q + 2
+     - Words at the SRAM ports
+     - Read data register
+   * - q + 3
+     - Occupancy and cone mask, adder level 1, area of the eta row
+     - Level 1, area
+   * - q + 4
+     - Adder level 2, area times count, region density selected
+     - Level 2, area product, density
+   * - q + 5
+     - Adder level 3, density times the area product in three carry-save levels
+     - Level 3, four partial rows
+   * - q + 6
+     - Adder level 4, two more carry-save levels
+     - P and N, correction sum and carry
+   * - q + 7
+     - Own part removed and each part clamped at zero, correction added and
+       shifted right by 10
+     - Charged and neutral parts, correction
+   * - q + 8
+     - Correction subtracted from the neutral part and clamped at zero, LOOSE
+       times pT and TIGHT times pT reduced to sum and carry
+     - Final parts, threshold sum and carry
+   * - q + 9
+     - Parts added and saturated to 16 bits, threshold sums added
+     - Isolation, both threshold limits
+   * - q + 10
+     - 128 times the isolation compared with both limits, result word
+     - Output register
+
+Result k is therefore on the port in cycle q + 11 = 344 + k, and the last grid read
+request is in cycle 396.
+
+Measured figures
+^^^^^^^^^^^^^^^^
+
+The bench measured these figures in the sign-off function run, which ran
+``signoff run --only lock,design,bench,coverage,mutants``. The throughput and latency
+figures come from ``+test=workload``, which sends six events at the 450-cycle slot,
+and the BIST figure from ``+test=bist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Figure
+     - Measured
+     - Target
+   * - event_interval_cycles
+     - 450
+     - 450 at most
+   * - latency_cycles
+     - 407
+     - 410 at most
+   * - result_gap_cycles
+     - 0
+     - 0, one result per cycle in the cone phase
+   * - bist_cycles
+     - 1,287
+     - under 2,000
+
+The cycle counts are exact for the RTL with the project's SRAM model, which returns
+its word in the cycle after the read edge. That the kit's macro does so at 1.0 GHz
+rests on its abstract timing view, so that part of the timing is an estimate.
 
 Formats
 -------
@@ -404,8 +570,7 @@ Read-modify-write hazard
 
 The deposit loop closes in one cycle, from the sum register through a 16-bit add and
 a 2:1 select back to the sum register. Each of the three sums of a word has its own
-loop. In the planned pipeline the write lands four edges after the read of the same
-object, so a later object to the same bin can read before the earlier write has
+loop. The write lands four edges after the read of the same object, so a later object to the same bin can read before the earlier write has
 landed, or on the very edge on which it lands. In the first case the SRAM returns
 the old word. In the second the SRAM sees a read and a write of one address on one
 edge, which the project's SRAM model reports as an error, and the read data is not
@@ -419,7 +584,7 @@ object directly ahead, its value is still in the sum register and the loop's sel
 takes it. An older write is taken from a holding register, which keeps each sum
 until it has landed, and is selected ahead of the loop into the old-word register,
 outside the one-cycle loop. The newest matching write already contains all older
-one, so one forwarded value is enough.
+ones, so one forwarded value is enough.
 
 For example, take three tracks to bin (13, 6), which is bank 6 at address 25, in
 cycles 40, 41 and 45. The word of cycle 41 reads one edge after the word of cycle
@@ -430,16 +595,17 @@ held off and the value of cycle 41 comes from the holding register.
 
 Candidates are not deposited. A candidate word is written into the candidate SRAM at
 its index, together with its primary share, looked up in the same weight table. Each
-address is written once per event and read only after edge 264, so the candidate
-SRAM has no such hazard.
+address is written once per event, at the latest at the end of cycle 261, and read
+only from cycle 329, so the candidate SRAM has no such hazard.
 
 Density
 -------
 
 The tile sums arrive in tile order, which is eta-major, so a region of
-TILES_PER_REGION consecutive tiles is a band of eta. The density unit keeps the tile
-sums of the current region in order as they arrive, takes the lower median or forms
-the mean when the region is complete, and holds one density register per region for
+TILES_PER_REGION consecutive tiles is a band of eta. The density unit keeps the
+smallest half of the current region's tile sums in order as they arrive, together
+with their running sum, takes the lower median or the mean when the region is
+complete, and holds one density register per region for
 the isolation.
 
 .. list-table::
@@ -467,11 +633,11 @@ the isolation.
      - 15
      - 5
 
-TILES_PER_REGION changes the size of the median logic and nothing in the schedule or
-throughput. It is planned at 16. After the first synthesis at 16 the count is
-compared with 50,000 cells, a neighbouring value is synthesized when it could come
-nearer, and the value whose count is nearest 50,000 is kept. The counts are kept in
-the run records.
+TILES_PER_REGION changes the size of the sorted list and nothing in the schedule or
+throughput. The RTL is built with 16. The list moves the cell count by only about
+1,100 cells between 8 and 32, so TILES_PER_REGION cannot bring the block to 50,000
+cells on its own. The value whose synthesized count is nearest 50,000 will be kept,
+and the counts are kept in the run records.
 
 Isolation
 ---------
@@ -540,17 +706,22 @@ Memory BIST
 One controller runs March C- on all 17 SRAMs at once, at speed, with the same
 address and data on all SRAMs and a comparator on each read port. It performs one
 operation per cycle, so it never reads and writes one address on one edge. March C-
-takes 10 operations per word, which is 640 cycles for 64 words, and it runs with a
-solid and a checkerboard background. With the pipeline of the comparators this comes
-to about 1,300 cycles (plan), within the bound of 2,000 in the specification.
+takes 10 operations per word, which is 640 cycles for 64 words, and it runs once
+with a background of zeros and once with the checkerboard 0x5555_5555_5555_5555, so
+a run issues 1,280 operations. A start from the pin adds one cycle for the pin
+register and one for the start. After the last operation is issued, five edges carry
+its read through the collar register, the SRAM, the compare register and the fail
+bit into pass and done. That gives the 1,287 cycles measured by the bench, against
+the bound of 2,000 in the specification.
 
-A failing compare sets that SRAM's sticky fail bit. The bits are read in the BIST
-registers, and ``bist_pass`` is high at the end of the run when none is set. A run
+The fail bits are cleared when a run starts, and a failing compare sets that SRAM's
+sticky fail bit at once, so the bits fill in during the run. ``bist_pass`` and done
+stay low until the end of the run, and ``bist_pass`` then rises when no bit is set. A run
 starts only when the engine is idle, from a register write or at the first idle
 cycle in which the ``bist_start`` level is high. When a first word and a start meet
 in one idle cycle, the first word wins. The pin starts one run per assertion, and
 done and pass then hold until the next run or ``rst_n``. While the BIST runs the
-collars give it the SRAM ports, object words are dropped, ``res_valid`` stays low
+collars give it the SRAM ports, first words are dropped, ``res_valid`` stays low
 and vertex words go on into the weight table. No clearing is needed afterwards,
 because the occupancy map masks the grid and the candidate SRAM is written before it
 is read.
@@ -602,6 +773,9 @@ paths the mode uses are all timed.
      - ``clk`` 1.0 ns, ``axi_clk`` 2.0 ns
      - ``scan_en`` = 0, ``test_mode`` = 0, BIST select active
      - The BIST paths to and from the SRAMs at speed
+
+``scan_en`` is left free in scan_shift on purpose. Held at 1, it would leave the
+capture paths, those through the SRAM bypass included, timed in no mode.
 
 Clocks and timing
 -----------------
@@ -748,7 +922,8 @@ Estimates
 
 Figures that rest on the abstract SRAM model are estimates. This covers the
 SRAM timing arcs with their derate, the SRAM power of 17 x 1.5 mW = 25.5 mW, the
-static IR drop, and the SRAM area in the outline. The cell counts, areas, chain
-lengths, pipeline depths and BIST cycle count in this plan are plan values until
-they are measured, and the measured figures are reported in the README and the run
-records.
+static IR drop, and the SRAM area in the outline. The pipeline depths, the latency
+and the BIST cycle count are measured on the RTL (section "Measured figures"). The
+cell counts, areas and chain lengths in this plan are plan values until synthesis
+and placement measure them, and the measured figures are reported in the README and
+the run records.

@@ -46,6 +46,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # clock tree
 # Timing repair waits for POST_CTS_TCL, which reads the SDC again once the tree exists.
@@ -53,7 +54,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2
