@@ -68,7 +68,8 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=counters"
+      "+test=counters",
+      "+test=bist_fail_bytes +sram_stuck=u_macro +sram_stuck_bit=5 +sram_stuck_step=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,6 +13,10 @@ MAX_CANDIDATES = 64
 WEIGHT_ONE = 256
 BIST_BOUND = 2000
 
+# An access presented in clk cycle s with its readies high is made on the clk edge that
+# ends cycle s + 4, which judges the object word of port cycle s + 3.
+EXACT_DELAY = 3
+
 # Object kinds
 TRACK = 0
 NEUTRAL = 1
@@ -222,6 +226,7 @@ class AxiOp:
     aw_delay: int = 0
     w_delay: int = 0
     immediate: bool = True
+    exact: bool = False
     # filled by the model
     bresp: object = None
     rresp: object = None
@@ -516,9 +521,10 @@ class Outcome:
 def simulate(inputs, ops, timing, tiles_per_region=16, stuck_mask=0, axi_slack=48):
     """Runs the model over a list of per-cycle Inputs and a list of AxiOp.
 
-    Each access takes effect axi_delay cycles after its last channel is presented. A read
-    that is not tied to a write must give one answer over its whole window of axi_slack
-    cycles, else the case depends on the design's own latency and the run is refused.
+    Each access takes effect axi_delay cycles after its last channel is presented, or
+    EXACT_DELAY cycles after it where the case marks it exact. A read that is not tied to
+    a write must give one answer over its whole window of axi_slack cycles, else the case
+    depends on the design's own latency and the run is refused.
     """
     engine = Engine(timing, tiles_per_region, stuck_mask)
     effects = {}
@@ -527,7 +533,7 @@ def simulate(inputs, ops, timing, tiles_per_region=16, stuck_mask=0, axi_slack=4
 
     for number, op in enumerate(ops):
         last = op.start + 2 * max(op.aw_delay, op.w_delay)
-        at = last + timing.axi_delay
+        at = last + (EXACT_DELAY if op.exact else timing.axi_delay)
         if op.kind in (WRITE, WRITE_READ, WRITE_THEN_READ):
             def write_effect(engine, cycle, op=op, number=number):
                 bresp = engine.write(op.waddr, op.wdata, op.wstrb, cycle)

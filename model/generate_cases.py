@@ -2,6 +2,7 @@
 """Writes the testbench's cases into tests/cases/ from the reference model."""
 
 import argparse
+import re
 import random
 from dataclasses import replace
 from pathlib import Path
@@ -132,9 +133,10 @@ class Scenario:
             spacing += ACCESS_SPACING
         return op.start + spacing
 
-    def write(self, start, address, data, strb=0xF, aw_delay=0, w_delay=0, immediate=True):
+    def write(self, start, address, data, strb=0xF, aw_delay=0, w_delay=0, immediate=True,
+              exact=False):
         return self.access(m.AxiOp(start, m.WRITE, address, 0, data, strb, aw_delay, w_delay,
-                                   immediate))
+                                   immediate, exact))
 
     def read(self, start, address, immediate=True):
         return self.access(m.AxiOp(start, m.READ, 0, address, immediate=immediate))
@@ -385,6 +387,30 @@ def probe_event(rng):
     return words, [(0, 0), (1, 256)]
 
 
+def stale_weight_events(s, a, b):
+    """Event A, whose last 30 preload cycles carry vertices 34 to 63, is dropped at cycle a.
+    Event B at cycle b gets only vertices 0 to 9, so its vertex 40 reads as weight 0."""
+    s.weights(a - 30, [(34 + n, 101 + 5 * n) for n in range(30)])
+    s.put_object(a, m.object_word(m.TRACK, 6, 6, 700, 40, first=1))
+    for n in range(1, 5):
+        s.put_object(a + n, m.object_word(m.CANDIDATE, 6, 6 + n, 300, 40, 1))
+    s.weights(b - 10, [(n, 20 + 23 * n) for n in range(10)])
+
+    # own share of the vertex 40 candidate is 0, the vertex 40 track is all pileup
+    words = [m.object_word(m.CANDIDATE, 12, 12, 800, 40, 1),
+             m.object_word(m.TRACK, 12, 12, 600, 5),
+             m.object_word(m.TRACK, 13, 12, 300, 9),
+             m.object_word(m.TRACK, 20, 20, 900, 40),
+             m.object_word(m.NEUTRAL, 20, 20, 500),
+             m.object_word(m.CANDIDATE, 20, 20, 500, 0, 0),
+             m.object_word(m.CANDIDATE, 20, 21, 400, 3, 1),
+             m.object_word(m.TRACK, 26, 5, 800, 63),
+             m.object_word(m.TRACK, 26, 6, 800, 34),
+             m.object_word(m.CANDIDATE, 26, 5, 300, 34, 1),
+             m.object_word(m.CANDIDATE, 26, 6, 300, 0, 1)]
+    s.event(b, words)
+
+
 def random_config(rng):
     config = m.Config()
     config.loose = rng.randrange(48, 120)
@@ -540,6 +566,18 @@ def stream(tiles_per_region):
     t = s.read(t, m.EVENT_COUNT)
     for bit in range(6):
         t = s.read(t, m.ERROR_COUNT_BASE + 4 * bit)
+
+    # the preload of an event dropped while busy is lost
+    busy = t + 100
+    s.event(busy, [m.object_word(m.CANDIDATE, 3, 3, 500, 40, 1),
+                   m.object_word(m.TRACK, 3, 3, 400, 40)],
+            weights=[(index, 200) for index in range(64)])
+    dropped = busy + 300
+    accepted = busy + m.BUSY_CYCLES + 20
+    stale_weight_events(s, dropped, accepted)
+    t = s.read(accepted + 420, m.ERROR_STATUS)
+    t = s.read(t, m.ERROR_COUNT_BASE + 4 * m.EVENT_BUSY)
+    t = s.read(t, m.EVENT_COUNT)
     s.end = t + 40
     return s
 
@@ -909,6 +947,32 @@ def bist(tiles_per_region):
     t = s.read(e4 + 420, m.BIST_STATUS)
     t = s.read(t, m.ERROR_STATUS)
     t = s.read(t, m.EVENT_COUNT)
+
+    # a register start judged with an accepted first word is refused
+    e5 = t + 100 + (t + 1) % 2
+    words, weights = physics_event(rng, candidates=24, objects=80, vertices=24)
+    s.event(e5, words, weights=weights)
+    t = s.write(e5 - m.EXACT_DELAY, m.BIST_CONTROL, 1, exact=True)
+    t = s.read(e5 + 201, m.BIST_STATUS)
+
+    # the pin and a register start with a first word: one run, from the first idle cycle
+    e6 = e5 + 450
+    words, weights = physics_event(rng, candidates=24, objects=80, vertices=24)
+    s.event(e6, words, weights=weights)
+    s.pin(e6, 600)
+    t = s.write(e6 - m.EXACT_DELAY, m.BIST_CONTROL, 1, exact=True)
+    run5 = e6 + m.BUSY_CYCLES
+    t = s.read(e6 + 201, m.BIST_STATUS)
+    t = s.read(run5 + 101, m.BIST_STATUS)
+
+    # the preload of an event dropped during the run is lost
+    dropped = run5 + 500
+    accepted = run5 + 2100
+    stale_weight_events(s, dropped, accepted)
+    t = s.read(accepted + 421, m.BIST_STATUS)
+    t = s.read(t, m.ERROR_STATUS)
+    t = s.read(t, m.ERROR_COUNT_BASE + 4 * m.EVENT_BIST)
+    t = s.read(t, m.EVENT_COUNT)
     s.end = t + 40
     return s
 
@@ -1021,6 +1085,17 @@ def reset_core(tiles_per_region):
     t = s.read(e6 + 420, m.ERROR_STATUS)
     t = s.read(t, m.EVENT_COUNT)
     t = s.read(t, m.THRESHOLDS)
+
+    # the preload of an event dropped in the hold-off is lost
+    low = t + 20
+    s.reset(low, 30)
+    release = low + 30
+    dropped = release + 30
+    accepted = release + m.RESET_HOLDOFF + 40
+    stale_weight_events(s, dropped, accepted)
+    t = s.read(accepted + 420, m.ERROR_STATUS)
+    t = s.read(t, m.ERROR_COUNT_BASE + 4 * m.EVENT_RESET)
+    t = s.read(t, m.EVENT_COUNT)
     s.end = t + 40
     return s
 
@@ -1229,15 +1304,27 @@ def counters(tiles_per_region):
 RUNS = [workload, stream, grid, bist,
         bist_fail("bist_fail", 1008, "grid_bank[5]", 1 << 5),
         bist_fail("bist_fail_candidate", 1009, "u_cand_collar", 1 << 16),
-        reset_core, reset_axi, axi, counters]
+        reset_core, reset_axi, axi, counters,
+        bist_fail("bist_fail_bytes", 1011,
+                  "u_macro +sram_stuck_bit=5 +sram_stuck_step=7", (1 << 17) - 1)]
+
+
+def built_tiles_per_region(package="rtl/columnar_iso_pkg.sv"):
+    """TILES_PER_REGION as the RTL package sets it, so the cases follow the built design."""
+    match = re.search(r"localparam\s+int\s+TILES_PER_REGION\s*=\s*(\d+)\s*;", Path(package).read_text())
+    if not match:
+        raise SystemExit(f"no TILES_PER_REGION in {package}")
+    return int(match[1])
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--tiles-per-region", type=int, default=16, choices=(8, 16, 32))
+    parser.add_argument("--tiles-per-region", type=int, default=None, choices=(8, 16, 32))
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
+    if args.tiles_per_region is None:
+        args.tiles_per_region = built_tiles_per_region()
     directory = Path(args.out)
     directory.mkdir(parents=True, exist_ok=True)
     for build in RUNS:

@@ -11,7 +11,7 @@ package columnar_iso_pkg;
   localparam int VERTICES = 64;
 
   // density regions, set from the first synthesis
-  localparam int TILES_PER_REGION = 16;
+  localparam int TILES_PER_REGION = 32;
   localparam int REGIONS = TILES / TILES_PER_REGION;
   localparam int TILES_PER_REGION_LOG2 = (TILES_PER_REGION == 8) ? 3 : (TILES_PER_REGION == 16) ? 4 : 5;
 

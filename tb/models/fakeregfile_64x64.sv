@@ -17,7 +17,7 @@ module fakeregfile_64x64 (
   timeprecision 1ps;
 
   logic [63:0] memory [64];
-  logic        stuck;
+  logic [63:0] stuck;
   time         read_time;
   time         write_time;
   logic [5:0]  read_address;
@@ -32,14 +32,37 @@ module fakeregfile_64x64 (
     return 1'b0;
   endfunction
 
-  // random content and stuck-at option
+  // BIST_FAIL bit of this SRAM: the grid bank number, or 16 for the candidate SRAM
+  function automatic int sram_number(string text);
+    string key = "grid_bank[";
+    int number = 0;
+    for (int i = 0; i + key.len() <= text.len(); i++) begin
+      if (text.substr(i, i + key.len() - 1) == key) begin
+        for (int j = i + key.len(); j < text.len() && text[j] >= "0" && text[j] <= "9"; j++) begin
+          number = 10 * number + (text[j] - "0");
+        end
+        return number;
+      end
+    end
+    return 16;
+  endfunction
+
+  // Random content and a stuck-at-one read bit in each SRAM whose path contains
+  // +sram_stuck. The bit is sram_stuck_bit + sram_stuck_step * (BIST_FAIL bit) modulo 64,
+  // so that one run can give every SRAM its fault in a different byte.
   initial begin
     string pattern;
     string path;
+    int bit_base;
+    int bit_step;
     path = $sformatf("%m");
-    stuck = 1'b0;
-    if ($value$plusargs("sram_stuck=%s", pattern)) begin
-      stuck = name_contains(path, pattern);
+    stuck = '0;
+    if (!$value$plusargs("sram_stuck_bit=%d", bit_base))
+      bit_base = 0;
+    if (!$value$plusargs("sram_stuck_step=%d", bit_step))
+      bit_step = 0;
+    if ($value$plusargs("sram_stuck=%s", pattern) && name_contains(path, pattern)) begin
+      stuck[(bit_base + bit_step * sram_number(path)) % 64] = 1'b1;
     end
     for (int i = 0; i < 64; i++) begin
       memory[i] = {$urandom, $urandom};
@@ -71,7 +94,7 @@ module fakeregfile_64x64 (
         rdata_out <= 'x;
       end
       else begin
-        rdata_out <= memory[raddr_in] | {63'd0, stuck};
+        rdata_out <= memory[raddr_in] | stuck;
       end
     end
   end
