@@ -461,9 +461,10 @@ Resets
    * - ``axi_rst_n`` low
      - The AXI slave accepts nothing, an access in progress is abandoned, and the
        configuration registers take their reset values. When ``axi_rst_n`` is
-       first low in axi_clk cycle a, every AXI4-Lite output is 0 from cycle
-       a + 1. The core goes on with the configuration it copied last, and takes
-       no new copy (section "Isolation").
+       first low in axi_clk cycle a, every AXI4-Lite output is 0 and the
+       configuration registers hold their reset values from cycle a + 1. From
+       cycle a + 1 the core goes on with the configuration it copied last, and
+       takes no new copy (section "Isolation").
    * - ``axi_rst_n`` released
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise in the second
        axi_clk cycle with ``axi_rst_n`` high. An access presented in the first

@@ -273,6 +273,8 @@ class Engine:
         self.reset_falls = []
         self.accepted_now = False
         self.axi_live = False
+        self.axi_rst_n_before = 0
+        self.config_live = False
 
     # state queries
     def busy(self, cycle):
@@ -308,8 +310,14 @@ class Engine:
     def step(self, cycle, inputs, axi_effects):
         self.axi_live = inputs.axi_rst_n
         self.accepted_now = False
-        if not inputs.axi_rst_n:
-            self.registers = Config()
+
+        # The registers and the copy enable change only at the axi_clk edges that start the
+        # even clk cycles, from the axi_rst_n of the axi_clk cycle before.
+        if cycle % 2 == 0:
+            self.config_live = bool(self.axi_rst_n_before)
+            if not self.config_live:
+                self.registers = Config()
+            self.axi_rst_n_before = inputs.axi_rst_n
 
         if not inputs.rst_n:
             if not self.in_reset:
@@ -352,19 +360,18 @@ class Engine:
         if inputs.obj_valid:
             word = inputs.obj_data
             if word >> 63:
-                reason = None
+                reasons = []
                 if self.busy(cycle):
-                    reason = EVENT_BUSY
+                    reasons.append(EVENT_BUSY)
                 elif self.bist_dropping(cycle):
-                    reason = EVENT_BIST
+                    reasons.append(EVENT_BIST)
                 elif self.bist_owner(cycle):
                     raise ValueError(f"first word at {cycle} is too close to a BIST start")
                 if cycle - self.released < RESET_HOLDOFF:
-                    if reason == EVENT_BIST:
-                        raise ValueError(f"first word at {cycle} is both in BIST and after reset")
-                    reason = EVENT_RESET
-                if reason is not None:
-                    self.record(cycle, reason)
+                    reasons.append(EVENT_RESET)
+                if reasons:
+                    for reason in reasons:
+                        self.record(cycle, reason)
                     self.dropping = True
                     self.back = [None] * 64
                 else:
@@ -399,7 +406,7 @@ class Engine:
         # configuration copy in cycle 1
         event = self.event
         if event is not None and event.config is None and cycle == event.start + 1:
-            event.config = self.registers.copy() if inputs.axi_rst_n else self.copy.copy()
+            event.config = self.registers.copy() if self.config_live else self.copy.copy()
             self.copy = event.config.copy()
 
         # register accesses

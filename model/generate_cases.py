@@ -941,12 +941,17 @@ def bist(tiles_per_region):
     release = run4 + 340
     t = s.read(release + 20, m.BIST_STATUS)
     e4 = release + 2100
+
+    # a first word in the hold-off during that run records EVENT_BIST and EVENT_RESET
+    s.put_object(release + 40, m.object_word(m.NEUTRAL, 2, 2, 9, first=1), reserved=False)
     s.put_object(release + 600, m.object_word(m.TRACK, 1, 1, 1, 0, first=1))
     words, weights = physics_event(rng, candidates=16, objects=48, vertices=16)
     s.event(e4, words, weights=weights)
     t = s.read(e4 + 420, m.BIST_STATUS)
     t = s.read(t, m.ERROR_STATUS)
     t = s.read(t, m.EVENT_COUNT)
+    t = s.read(t, m.ERROR_COUNT_BASE + 4 * m.EVENT_BIST)
+    t = s.read(t, m.ERROR_COUNT_BASE + 4 * m.EVENT_RESET)
 
     # a register start judged with an accepted first word is refused
     e5 = t + 100 + (t + 1) % 2
@@ -1148,6 +1153,47 @@ def reset_axi(tiles_per_region):
     words, weights = probe_event(rng)
     s.event(e4, words, weights=weights)
     t = s.read(e4 + 420, m.THRESHOLDS)
+    t = s.read(t, m.EVENT_COUNT)
+
+    # the copy at the edges of a reset, each event with a last copy unlike the registers,
+    # which the short reset above left at reset values
+    s.config = m.Config()
+    config = random_config(rng)
+    config.density_mode = 1
+    t = s.configure(t, config)
+
+    # cycle 1 in the first low axi_clk cycle takes the written values, and cycle 1 in the
+    # second axi_clk cycle after release takes the reset values
+    low = t
+    release = low + 410
+    s.axi_reset(low, release - low)
+    words, weights = probe_event(rng)
+    s.event(low, words, weights=weights)
+    e6 = release + 1
+    words, weights = probe_event(rng)
+    s.event(e6, words, weights=weights)
+
+    # the registers are at reset values again
+    s.config = m.Config()
+    config = random_config(rng)
+    config.density_mode = 1
+    t = s.configure(release + 10, config)
+    e7 = max(t, e6 + m.BUSY_CYCLES)
+    words, weights = probe_event(rng)
+    s.event(e7, words, weights=weights)
+
+    # cycle 1 in the second low axi_clk cycle and in the first axi_clk cycle after release
+    # both keep the copy of event 7
+    low = e7 + m.BUSY_CYCLES + 2 + e7 % 2
+    release = low + 410
+    s.axi_reset(low, release - low)
+    words, weights = probe_event(rng)
+    s.event(low + 1, words, weights=weights)
+    e9 = release
+    words, weights = probe_event(rng)
+    s.event(e9, words, weights=weights)
+    t = s.read(e9 + 420, m.THRESHOLDS)
+    t = s.read(t, m.AREA_BASE + 4)
     t = s.read(t, m.EVENT_COUNT)
     s.end = t + 40
     return s
