@@ -54,6 +54,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
+# With a 20 ps hold margin the short shift paths alone took over 8,000 buffers and hit the
+# repair's limit, so the margin is 5 ps on top of the 8 ps uncertainty.
 export HOLD_SLACK_MARGIN = 5
 
 # routing

@@ -27,10 +27,14 @@ set row_height 0.270
 set site_width 0.054
 set margin 2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+
+# The die is the 2:1 rectangle. With equal margins the core is then 2h + 2m wide for a
+# core height h, so h solves (2h + 2m) h = core area, rounded to pairs of rows.
+set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
+set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {2.0 * $die_height}]
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -22,6 +22,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 synth floorplan place cts route finish:
 	$(ORFS) $@
 
+# Any other target of the flow, such as flow-clean_place or flow-gui_3_place.odb.
+flow-%:
+	$(ORFS) $*
+
 # Placed timing at the slow corner in functional mode, and a picture of the placement.
 place-report: place
 	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_WORK) \

@@ -1,4 +1,4 @@
-# SRAM clock buffers, port budgets from the built tree, timing repair
+# SRAM clock buffers, axi_clk delay, port budgets from the built tree, timing repair
 
 # The collar register that drives an SRAM input pin, through buffers and inverters.
 proc address_register {inst pin} {
@@ -54,11 +54,40 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   incr index
 }
+
+# axi_clk insertion delay
+# The axi_clk tree is far smaller than clk's. Buffers at its root bring its mean latency up
+# to clk's, so that paths between the domains see little skew.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set root [[$block findBTerm axi_clk] getNet]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+while {[mean_clock_arrival axi_clk slow] < [mean_clock_arrival clk slow] - 10} {
+  if {$index == 40} {
+    error "axi_clk latency stays short of clk's after $index delay buffers"
+  }
+  set buffer [odb::dbInst_create $block $delay_master "axi_clk_delay_$index"]
+  set net [odb::dbNet_create $block "axi_clk_delay_$index"]
+  set loads [$root getITerms]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  incr index
+}
+puts "axi_clk: $index delay buffers, mean latency [format %.1f [mean_clock_arrival axi_clk slow]] ps against clk's [format %.1f [mean_clock_arrival clk slow]] ps"
 global_connect
 detailed_placement
 
 # The port budgets count from the registers' mean clock arrival, which exists only now.
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper

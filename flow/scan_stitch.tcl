@@ -216,3 +216,22 @@ puts "Scan stitch: $chains chains of $shortest to $longest flops, $lockups locku
 if {$shortest < 0.95 * $longest} {
   error "scan chains are out of balance: $shortest to $longest flops"
 }
+
+# scan_en and test_mode
+# Both are constant in the functional SDC, so neither port buffering nor the flow's design
+# repair touches their nets, which reach thousands of pins. They get a port buffer and a
+# buffer tree here, with the case analysis lifted meanwhile.
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_en test_mode} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMax] + 2 * $dbu) / double($dbu)}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] -location [list $x $y] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $held
