@@ -302,7 +302,7 @@ The grid is cut into 64 tiles of 4 x 4 bins. Tile ``t`` covers eta
 ``4 * (t % 8) + 3``. A tile sum is the sum of the neutral and pileup sums of its
 16 bins (21 bits, no saturation).
 
-A region is ``TILES_PER_REGION`` consecutive tiles (16 as built, so 4 regions).
+A region is ``TILES_PER_REGION`` consecutive tiles (32 as built, so 2 regions).
 A candidate at eta ``e`` is in region ``e / (TILES_PER_REGION / 2)``. The
 region's density ``D`` is, by the ``DENSITY_MODE`` register:
 

@@ -634,10 +634,10 @@ the isolation.
      - 5
 
 TILES_PER_REGION changes the size of the sorted list and nothing in the schedule or
-throughput. The RTL is built with 16. The list moves the cell count by only about
-1,100 cells between 8 and 32, so TILES_PER_REGION cannot bring the block to 50,000
-cells on its own. The value whose synthesized count is nearest 50,000 will be kept,
-and the counts are kept in the run records.
+throughput. The list moves the cell count by only about 1,100 cells between 8 and
+32, so TILES_PER_REGION cannot bring the block to 50,000 cells on its own. The first
+synthesis at 16 gave 37,742 cells, so we build with 32, the value nearest 50,000.
+The counts are kept in the run records.
 
 Isolation
 ---------

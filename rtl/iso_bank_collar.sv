@@ -43,6 +43,11 @@ module iso_bank_collar (
 
   always_ff @(posedge clk) begin
     read_address_q <= bist_select ? bist_read_address : func_read_address;
+  end
+
+  // The grid banks share one write port, so synthesis would merge their equal write
+  // registers into one set far from most SRAMs. Keep holds one set in every collar.
+  (* keep *) always_ff @(posedge clk) begin
     write_address_q <= bist_select ? bist_write_address : func_write_address;
     write_data_q <= bist_select ? bist_write_data : func_write_data;
   end

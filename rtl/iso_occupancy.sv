@@ -1,4 +1,4 @@
-// One flag per grid bin, set by each deposit write and cleared at an accepted first word.
+// One flag per grid bin, set by each deposit write and cleared after an accepted first word.
 // A read returns the flag of the bin that each bank reads, one edge after the bank's
 // address register, so it arrives with the SRAM read data. A clear flag means the bin
 // reads as zero, so the SRAMs never need clearing.
@@ -13,19 +13,7 @@ module iso_occupancy (
   output logic [15:0] occupied
 );
 
-  logic [63:0] map [16];
-  logic        map_enable;
-  logic        map_clk;
   logic [63:0] set_row;
-
-  assign map_enable = clear | (|set_enable);
-
-  iso_clock_gate u_map_gate (
-    .clk        (clk),
-    .enable     (map_enable),
-    .test_enable(scan_en),
-    .gated_clk  (map_clk)
-  );
 
   // address decode
   always_comb begin
@@ -34,22 +22,41 @@ module iso_occupancy (
     end
   end
 
-  // flag map
-  always_ff @(posedge map_clk) begin
-    for (int b = 0; b < 16; b++) begin
-      if (clear) begin
-        map[b] <= '0;
+  // flag map, one group per bank
+  for (genvar b = 0; b < 16; b++) begin : bank
+    logic        clear_command;
+    logic        map_enable;
+    logic        map_clk;
+    logic [63:0] map;
+
+    // Each bank registers its own copy of the clear, one edge after the accept and well
+    // before the event's first deposit read. Keep stops synthesis from merging the copies.
+    (* keep *) always_ff @(posedge clk) begin
+      clear_command <= clear;
+    end
+
+    assign map_enable = clear_command | set_enable[b];
+
+    iso_clock_gate u_map_gate (
+      .clk        (clk),
+      .enable     (map_enable),
+      .test_enable(scan_en),
+      .gated_clk  (map_clk)
+    );
+
+    // The gate opens only for a clear or a set of this bank, so a set needs no other enable.
+    always_ff @(posedge map_clk) begin
+      if (clear_command) begin
+        map <= '0;
       end
-      else if (set_enable[b]) begin
-        map[b] <= map[b] | set_row;
+      else begin
+        map <= map | set_row;
       end
     end
-  end
 
-  // read per bank
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 16; b++) begin
-      occupied[b] <= map[b][read_address[6*b +: 6]];
+    // read
+    always_ff @(posedge clk) begin
+      occupied[b] <= map[read_address[6*b +: 6]];
     end
   end
 
