@@ -1,0 +1,65 @@
+Run table
+=========
+
+Each row is one flow run of the full design. Slack is setup at the slow corner
+(SS, 0.63 V, 100 C) in func mode with 5% OCV and 30 ps uncertainty, from
+placement parasitics unless the stage says otherwise. SRAM timing is an
+estimate from the abstract typical-only model. Columns that a stage cannot
+give are marked with a dash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 12 10 10 10 10 14
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Area (um2, die)
+   * - r01
+     - 56a34e3
+     - synthesis
+     - 37,742
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r02
+     - 56a34e3
+     - placement
+     - 36,929
+     - -35.2
+     - -4,978.5
+     - --
+     - --
+     - 207.41 x 105.84
+   * - r03
+     - 86c44d9
+     - clock tree
+     - 39,023
+     - +65.8
+     - 0
+     - +4.9
+     - --
+     - 209.57 x 106.92
+   * - r04
+     - 8586cab
+     - placement
+     - 40,927
+     - +50.9
+     - 0
+     - --
+     - --
+     - 216.00 x 108.00
+
+Cells are synthesized cells with the 17 SRAMs for r01 and placed standard cells
+without taps for the others. No run has reached global routing, so there is no
+overflow or DRC count yet.
+
+Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
+``r03_tiles_per_region_32.rst``, ``r04_accept_from_flops.rst``.
