@@ -7,6 +7,7 @@ SIGNOFF_CONFIG = signoff/columnar_iso.toml
 PLACED = $(FLOW_RESULTS)/3_place.odb
 
 include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff
 
@@ -19,6 +20,10 @@ ci:
 	-@$(MAKE) --no-print-directory early && echo "pass early" >> build/ci/results.txt || echo "fail early" >> build/ci/results.txt
 	-@$(MAKE) --no-print-directory floorplan-check && echo "pass floorplan" >> build/ci/results.txt || echo "fail floorplan" >> build/ci/results.txt
 	-@$(MAKE) --no-print-directory floorplan-check-bad && echo "pass floorplan_bad_input" >> build/ci/results.txt || echo "fail floorplan_bad_input" >> build/ci/results.txt
+	-@$(MAKE) --no-print-directory scan-sim && echo "pass scan_shift" >> build/ci/results.txt || echo "fail scan_shift" >> build/ci/results.txt
+	-@$(MAKE) --no-print-directory scan-sim-bad && echo "pass scan_shift_bad_input" >> build/ci/results.txt || echo "fail scan_shift_bad_input" >> build/ci/results.txt
+	-@$(MAKE) --no-print-directory four-state && echo "pass four_state" >> build/ci/results.txt || echo "fail four_state" >> build/ci/results.txt
+	-@$(MAKE) --no-print-directory four-state-bad && echo "pass four_state_bad_input" >> build/ci/results.txt || echo "fail four_state_bad_input" >> build/ci/results.txt
 	@cat build/ci/results.txt
 	@echo "ci: $$(grep -c '^pass' build/ci/results.txt) passed, $$(grep -c '^fail' build/ci/results.txt) failed"
 	@! grep -q '^fail' build/ci/results.txt

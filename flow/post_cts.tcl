@@ -17,20 +17,22 @@ proc address_register {inst pin} {
   error "no collar register drives [$inst getName]/$pin"
 }
 
-# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the net one
-# level above the leaf that clocks its collar's read address register. The SRAM then sees
-# about its collar's clock latency, and the leaf does not carry the SRAM's 50 fF. The
-# buffer is as strong as a leaf buffer of the tree, so that its delay is a leaf's too.
-# The write registers are no guide, since synthesis merges the collars' equal ones.
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree a
+# few levels above the leaf that clocks its collar's read address register. The SRAM
+# then sees its clock ahead of its collar's registers. Its inputs need 50 ps of hold
+# (55 with the derate), which the short collar-to-SRAM paths cannot give, while its
+# setup needs only 50 ps of a 1 ns cycle, and its read data gains the same time. With the
+# SRAM on the collar's own latency, hold repair ran out of buffers at -15 ps after 9,250.
+set sram_clock_levels 5
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
-  set leaf [[[address_register $inst raddr_in[0]] findITerm CLK] getNet]
-  set source $leaf
-  set driver [$leaf getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set source [[[address_register $inst raddr_in[0]] findITerm CLK] getNet]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} break
     set source [[[$driver getInst] findITerm A] getNet]
   }
 

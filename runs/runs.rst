@@ -56,10 +56,20 @@ give are marked with a dash.
      - --
      - --
      - 216.00 x 108.00
+   * - r05
+     - 8586cab
+     - clock tree
+     - 42,042 + 2,823 hold buffers
+     - +32.2
+     - 0
+     - -59.8 (FF)
+     - --
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01 and placed standard cells
-without taps for the others. No run has reached global routing, so there is no
+without taps for the others. Hold is the worst of all modes and corners. No run has reached global routing, so there is no
 overflow or DRC count yet.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_tiles_per_region_32.rst``, ``r04_accept_from_flops.rst``.
+``r03_tiles_per_region_32.rst``, ``r04_accept_from_flops.rst``,
+``r05_first_clock_tree.rst``.

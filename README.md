@@ -46,9 +46,10 @@ Closed:
   macro, pin, power-grid and scan scripts, and placed timing within the target.
 
 Open:
-- Clock tree, routing, fill, GDS and a full `signoff run` in every mode at both
-  corners. After the tree, scan_shift hold misses by about 10 ps at the slow
-  corner (placement parasitics), because the flow repairs hold in func mode only.
+- Clock tree closure: the first tree (run r05) meets setup (+32 ps at SS) but misses
+  hold by 60 ps at FF from the axi_clk configuration registers into the clk-domain
+  copy, and by up to 9 ps at SS, with placement parasitics.
+- Routing, fill, GDS and a full `signoff run` in every mode at both corners.
 - Scan shift simulation, four-state reset simulation, 8.2%, skew and insertion
   delay scripts.
 - RTL freeze and the fixed die outline.
@@ -72,7 +73,10 @@ lock,design,bench,coverage,mutants`; the flow through global and detailed
 placement with a gate on macros, supplies and legality; `signoff run --early` on
 the placed database, which holds the constraints of every mode (unconstrained
 endpoints, constraints that match nothing, budgets, derates); and the floorplan
-and scan check, which must also reject a database broken on purpose. It closes
+and scan check, which must also reject a database broken on purpose; the scan
+shift simulation through every chain of the placed netlist; and the four-state
+reset simulation in Icarus. Each own check is also run on a broken input, which
+it must reject. It closes
 with one line, `ci: N passed, M failed`.
 
 ## Layout of the repository
