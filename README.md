@@ -11,8 +11,9 @@ to layout with OpenROAD-flow-scripts and our own Tcl hooks.
 ![Placed design](runs/place.png)
 
 The block is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place; clock tree, routing, GDS and a full sign-off run
-are the next work (see "Status").
+through placement are in place, and a first clock tree and global route have run;
+hold closure, detailed routing, GDS and a full sign-off run are the next work (see
+"Status").
 
 ## Targets and results
 
@@ -49,7 +50,10 @@ Open:
 - Clock tree closure: the first tree (run r05) meets setup (+32 ps at SS) but misses
   hold by 60 ps at FF from the axi_clk configuration registers into the clk-domain
   copy, and by up to 9 ps at SS, with placement parasitics.
-- Routing, fill, GDS and a full `signoff run` in every mode at both corners.
+- Global route (run r06) has no overflow and setup +4.7 ps at SS, but hold still
+  misses by 4 ps at SS in func and by up to 33 ps in scan_shift, whose hold the flow
+  does not yet repair. Detailed routing, fill, GDS and a full `signoff run` in every
+  mode at both corners are not done.
 - Scan shift simulation, four-state reset simulation, 8.2%, skew and insertion
   delay scripts.
 - RTL freeze and the fixed die outline.
