@@ -94,6 +94,17 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Hold in scan shift
+# The functional SDC holds scan_en at 0, so the repair above never sees the scan_en tree
+# or the shift paths at their 10 ns clocks. Hold is repaired once more under the
+# scan_shift SDC, with scan_en free, and the functional constraints are then restored.
+unset_case_analysis [get_ports scan_en]
+read_sdc [file dirname $::env(FLOW_SDC)]/scan_shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

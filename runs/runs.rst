@@ -74,12 +74,22 @@ give are marked with a dash.
      - -32.8 (SS, scan_shift)
      - 0
      - 216.00 x 108.00
+   * - r07
+     - 8586cab
+     - global route
+     - 45,520
+     - +4.7
+     - 0
+     - -4.0 (SS)
+     - 0
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
-r05 and r06. Hold is the worst of all modes and corners. No run has reached detailed routing, so there is no
+r05 to r07. Hold is the worst of all modes and corners. No run has reached detailed routing, so there is no
 DRC count yet.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_tiles_per_region_32.rst``, ``r04_accept_from_flops.rst``,
-``r05_first_clock_tree.rst``, ``r06_global_route.rst``.
+``r05_first_clock_tree.rst``, ``r06_global_route.rst``,
+``r07_scan_shift_hold.rst``.

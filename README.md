@@ -31,7 +31,7 @@ hold closure, detailed routing, GDS and a full sign-off run are the next work (s
 | Die, 2:1, long edge north | fixed at RTL freeze | 216.00 x 108.00 um, core 211.68 x 103.68 um | r04, 8586cab |
 | Scan chains | 16, balanced within 5% | 16 of 514 to 515 flops, 2 lockup latches | r04, 8586cab |
 | 8.2% share | 32% of cells at most | 8.2% (placed, estimate before CTS) | r04, 8586cab |
-| Setup and hold, all modes, SS and FF | met | global-route parasitics: setup +4.7 ps (SS); hold -4.0 ps (SS, func) and -32.8 ps (SS, scan_shift); not signed off | r06, 1e30783 |
+| Setup and hold, all modes, SS and FF | met | global-route parasitics: setup +4.7 ps (SS); hold -4.0 ps (SS, every mode); not signed off | r07, FLOWCOMMIT |
 | Static IR drop | 3% per rail | not yet measured | |
 
 Figures that rest on the SRAM's abstract, typical-only model (its timing and its
@@ -50,9 +50,8 @@ Open:
 - Clock tree closure: the first tree (run r05) meets setup (+32 ps at SS) but misses
   hold by 60 ps at FF from the axi_clk configuration registers into the clk-domain
   copy, and by up to 9 ps at SS, with placement parasitics.
-- Global route (run r06) has no overflow and setup +4.7 ps at SS, but hold still
-  misses by 4 ps at SS in func and by up to 33 ps in scan_shift, whose hold the flow
-  does not yet repair. Detailed routing, fill, GDS and a full `signoff run` in every
+- Global route (run r07) has no overflow and setup +4.7 ps at SS, but hold still
+  misses by 4 ps at SS on scan-in pins in every mode. Detailed routing, fill, GDS and a full `signoff run` in every
   mode at both corners are not done.
 - Scan shift simulation, four-state reset simulation, 8.2%, skew and insertion
   delay scripts.
