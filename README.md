@@ -31,7 +31,7 @@ hold closure, detailed routing, GDS and a full sign-off run are the next work (s
 | Die, 2:1, long edge north | fixed at RTL freeze | 216.00 x 108.00 um, core 211.68 x 103.68 um | r04, 8586cab |
 | Scan chains | 16, balanced within 5% | 16 of 514 to 515 flops, 2 lockup latches | r04, 8586cab |
 | 8.2% share | 32% of cells at most | 8.2% (placed, estimate before CTS) | r04, 8586cab |
-| Setup and hold, all modes, SS and FF | met | global-route parasitics: setup +4.7 ps (SS); hold -4.0 ps (SS, every mode); not signed off | r07, FLOWCOMMIT |
+| Setup and hold, all modes, SS and FF | met | global-route parasitics: setup +4.7 ps (SS); hold -4.0 ps (SS, every mode); not signed off | r07, 5a93f04 |
 | Static IR drop | 3% per rail | not yet measured | |
 
 Figures that rest on the SRAM's abstract, typical-only model (its timing and its
