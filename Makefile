@@ -9,7 +9,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff
+.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff signoff-run figures figures-bad views
 
 # Test command of the project, run by continuous integration.
 ci:
@@ -55,3 +55,62 @@ floorplan-check-bad: flow-ci
 # Bench cases from the reference model.
 cases:
 	python3 model/generate_cases.py
+
+# Full sign-off, outside CI: the flow from a clean checkout to GDS, the sign-off command
+# and the project's own checks on the final database. signoff/pending lists what is open.
+FINAL = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_CHECKS = signoff-run scan-sim scan-sim-bad four-state four-state-bad figures figures-bad
+
+signoff: finish
+	@rm -f build/signoff/results.txt
+	@mkdir -p build/signoff
+	@for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL); then \
+			echo "pass $$check" >> build/signoff/results.txt; \
+		else \
+			echo "fail $$check" >> build/signoff/results.txt; \
+		fi; \
+	done
+	@cat build/signoff/results.txt
+	@echo "signoff: $$(grep -c '^pass' build/signoff/results.txt) passed, $$(grep -c '^fail' build/signoff/results.txt) failed"
+	@! grep -q '^fail' build/signoff/results.txt
+
+# SIGNOFF OPEN, with every miss listed in signoff/pending, exits 0.
+signoff-run:
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 | tee build/signoff/run.log
+
+# SLVT share, utilization, clock insertion and skew, one corner per session.
+FIGURES = FLOW_HOME=$(FLOW_HOME) FIGURES_ODB=$(FINAL) FIGURES_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	FIGURES_SDC=$(ROOT)/constraints/func.sdc
+
+figures:
+	@mkdir -p build/figures
+	$(FIGURES) FIGURES_CORNER=slow FIGURES_OUT=build/figures/slow.txt openroad -no_init -exit flow/figures.tcl
+	$(FIGURES) FIGURES_CORNER=fast FIGURES_OUT=build/figures/fast.txt openroad -no_init -exit flow/figures.tcl
+
+# The same script must fail on the final database with every cell swapped to SLVT and
+# a delay chain at the axi_clk root.
+figures-bad:
+	@mkdir -p build/figures
+	$(FIGURES) FIGURES_BAD=1 FIGURES_CORNER=slow FIGURES_OUT=build/figures/bad.txt \
+		openroad -no_init -exit flow/figures.tcl > build/figures/bad.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL	slvt_share' build/figures/bad.txt
+	grep -q '^FAIL	clock_match' build/figures/bad.txt
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the SDC of
+# each mode. The timing models are written from the functional SDC without its driving
+# cell, which would otherwise be counted into every arc.
+VIEWS = build/views
+views: finish
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/constraints
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/columnar_iso.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/columnar_iso.spef
+	cp constraints/*.sdc $(VIEWS)/constraints/
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/model.sdc
+	for corner in lef slow fast; do \
+		FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(FINAL) VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		VIEWS_SDC=$(VIEWS)/model.sdc VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
+		openroad -no_init -exit flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(VIEWS)

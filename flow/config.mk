@@ -61,3 +61,6 @@ export HOLD_SLACK_MARGIN = 5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

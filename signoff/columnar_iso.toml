@@ -10,6 +10,37 @@ synth = "build/flow/results/asap7/columnar_iso/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/columnar_iso/base/6_final.odb"
 gds = "build/flow/results/asap7/columnar_iso/base/6_final.gds"
 
+# IR feed points, as bumps on a 50 um pitch with VDD and VSS sites interleaved, on the M9
+# straps. Written by flow/power_sources.tcl from the floorplan database.
+[power]
+sources.VDD = [
+  ["M9", 7.360, 4.000],
+  ["M9", 61.360, 4.000],
+  ["M9", 104.560, 4.000],
+  ["M9", 158.560, 4.000],
+  ["M9", 212.560, 4.000],
+  ["M9", 7.360, 54.000],
+  ["M9", 61.360, 54.000],
+  ["M9", 104.560, 54.000],
+  ["M9", 158.560, 54.000],
+  ["M9", 212.560, 54.000],
+  ["M9", 7.360, 104.000],
+  ["M9", 61.360, 104.000],
+  ["M9", 104.560, 104.000],
+  ["M9", 158.560, 104.000],
+  ["M9", 212.560, 104.000],
+]
+sources.VSS = [
+  ["M9", 36.560, 29.000],
+  ["M9", 79.760, 29.000],
+  ["M9", 133.760, 29.000],
+  ["M9", 187.760, 29.000],
+  ["M9", 36.560, 79.000],
+  ["M9", 79.760, 79.000],
+  ["M9", 133.760, 79.000],
+  ["M9", 187.760, 79.000],
+]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]

@@ -40,4 +40,5 @@ $input_b disconnect
 $input_a connect $net_b
 $input_b connect $net_a
 
-write_verilog $::env(SCAN_NETLIST)
+source [file dirname [info script]]/physical_cells.tcl
+write_verilog -remove_cells [physical_masters] $::env(SCAN_NETLIST)

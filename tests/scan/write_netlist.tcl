@@ -1,4 +1,5 @@
-# Verilog netlist of a placed database for the scan shift simulation
+# Verilog netlist of a placed or routed database for the scan shift simulation
 
+source [file dirname [info script]]/physical_cells.tcl
 read_db $::env(SCAN_ODB)
-write_verilog $::env(SCAN_NETLIST)
+write_verilog -remove_cells [physical_masters] $::env(SCAN_NETLIST)

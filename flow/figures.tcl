@@ -1,0 +1,203 @@
+# Targets that sign-off does not measure: SLVT share, utilization, and clock insertion
+# delay and skew per clock, at one corner per session.
+# Environment: FIGURES_ODB, FIGURES_SPEF, FIGURES_CORNER (slow or fast), FIGURES_OUT,
+# FIGURES_BAD=1 to damage the database in memory first.
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(FIGURES_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+set failed 0
+set passed 0
+set out [open $::env(FIGURES_OUT) w]
+
+proc judge {name ok text} {
+  global failed passed out
+  set verdict [expr {$ok ? "PASS" : "FAIL"}]
+  if {$ok} { incr passed } else { incr failed }
+  puts "$verdict  $name  $text"
+  puts $out "$verdict\t$name\t$text"
+}
+
+foreach lib [lsort [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${tag}_nldm_*.lib*]] {
+  read_liberty $lib
+}
+read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
+read_db $::env(FIGURES_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# damaged copy for the check's own test
+if {[info exists ::env(FIGURES_BAD)] && $::env(FIGURES_BAD) == 1} {
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+    }
+  }
+  set root [[$block findBTerm axi_clk] getNet]
+  set loads [$root getITerms]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set previous $root
+  for {set index 0} {$index < 12} {incr index} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] bad_delay_$index]
+    set net [odb::dbNet_create $block bad_delay_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+# cell counts and Vt mix
+set cells 0
+set slvt 0
+set lvt 0
+set rvt 0
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[string match TAPCELL* $name]} {
+    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  switch -glob $name {
+    *_ASAP7_75t_SL { incr slvt }
+    *_ASAP7_75t_L { incr lvt }
+    *_ASAP7_75t_R { incr rvt }
+  }
+}
+if {$cells == 0} {
+  error "no standard cells in $::env(FIGURES_ODB)"
+}
+set share [expr {100.0 * $slvt / $cells}]
+judge slvt_share [expr {$share <= 32.0}] [format "%.1f%% of %d cells (LVT %d, RVT %d, SLVT %d); limit 32%%" $share $cells $lvt $rvt $slvt]
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts $out [format "INFO\tutilization\t%.1f%% (cells and taps %.0f um2, SRAMs %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+puts [format "INFO  utilization  %.1f%%" $utilization]
+
+# timing at this corner
+read_spef $::env(FIGURES_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(FIGURES_SDC)
+set_propagated_clock [all_clocks]
+
+proc arrival_figures {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+  if {![llength $arrivals]} {
+    error "no clock pins to measure"
+  }
+  set sorted [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [llength $arrivals] [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# Registers that a port drives or that drive a port, through combinational cells. Clock,
+# scan and test ports are left out, since case analysis holds them in functional mode.
+proc sequential {inst} {
+  return [regexp {^(SDFH|DFF|DHL|DLL|ICG|fakeregfile)} [[$inst getMaster] getName]]
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk|axi_clk|scan_en|test_mode|scan_in|scan_out)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[$bterm getIoType] eq "INPUT"} {
+        if {![$iterm isInputSignal]} continue
+        if {[sequential $inst]} {
+          if {$pin eq "D"} { lappend port_registers [$inst getName] }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+        }
+      } else {
+        if {![$iterm isOutputSignal]} continue
+        if {[sequential $inst]} {
+          lappend port_registers [$inst getName]
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+        }
+      }
+    }
+  }
+}
+set port_registers [lsort -unique [string map {\\ ""} $port_registers]]
+
+foreach clock {clk axi_clk} {
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  if {$clock eq "clk"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        lappend pins [get_pins [$inst getName]/rclk] [get_pins [$inst getName]/wclk]
+      }
+    }
+  }
+  lassign [arrival_figures $pins] count low mean high
+  set latency($clock) $mean
+  puts $out [format "INFO\tinsertion_%s\t%d clock pins, late arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $clock $count $low $high $mean [expr {$high - $low}]]
+  puts [format "INFO  insertion_%s  %d pins, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $clock $count $low $high $mean [expr {$high - $low}]]
+
+  set at_ports {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    if {[lsearch -sorted -exact $port_registers [get_full_name $cell]] >= 0} {
+      lappend at_ports [get_pins [get_full_name $cell]/CLK]
+    }
+  }
+  if {[llength $at_ports]} {
+    lassign [arrival_figures $at_ports] count low mean high
+    puts $out [format "INFO\tport_registers_%s\t%d registers, late arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $clock $count $low $high $mean [expr {$high - $low}]]
+    puts [format "INFO  port_registers_%s  %d registers, %.1f to %.1f ps, spread %.1f ps" $clock $count $low $high [expr {$high - $low}]]
+  }
+}
+
+# The two trees are matched so that paths between the domains see little skew. The bar is
+# 5% of the clk period, the share that sign-off allows between registers at ports.
+set difference [expr {$latency(axi_clk) - $latency(clk)}]
+judge clock_match [expr {abs($difference) <= 50.0}] [format "axi_clk mean insertion %+.1f ps from clk's; limit 50 ps" $difference]
+
+puts $out "SUMMARY\t$corner\t$passed passed, $failed failed"
+close $out
+puts "figures $corner: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
