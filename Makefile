@@ -51,6 +51,7 @@ floorplan-check-bad: flow-ci
 		> build/check/bad.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL  north_pins' build/check/bad.log
 	grep -q '^FAIL  channels' build/check/bad.log
+	grep -q '^FAIL  frozen_outline' build/check/bad.log
 
 # Bench cases from the reference model.
 cases:

@@ -899,8 +899,11 @@ Signals use M1 to M7. The supply grid has rails on M1 and M2 along the rows, str
 on M5, M6 and M7 over the logic and over the SRAMs, and a mesh on M8 and M9. The
 SRAMs block M1 to M4 only, so the M5 straps cross them and pick up their supply pins
 on M4, and signals can pass over them on M5 to M7. The static IR analysis feeds each
-supply at points on its M9 straps on a 50 um pitch, as bumps would, which gives
-about a dozen feed points per supply over the core. The grid is sized for 2.5%
+supply at points on its M9 straps on a 50 um pitch, as bumps would. The VDD sites
+form a 50 um lattice centred on the die and the VSS sites the same lattice moved by
+25 um in both directions, which gives 15 VDD and 8 VSS feed points, each moved onto
+the nearest strap of its own net (flow/power_sources.tcl writes them into the
+sign-off configuration). The grid is sized for 2.5%
 static drop at those points, which keeps margin on the specification's limit of 3%.
 The analysis counts each SRAM as 1.5 mW (estimate, abstract model) and the logic at
 the activity of the sustained workload run.

@@ -38,6 +38,12 @@ set die_height [um [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 verdict outline [expr {abs($ratio - 2.0) <= 0.02}] [format "die %.2f x %.2f um, ratio %.3f, long edge north" $die_width $die_height $ratio]
 
+# The outline was fixed at RTL freeze, from the frozen RTL's synthesis at 46%.
+set frozen_width 216.00
+set frozen_height 108.00
+verdict frozen_outline [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}] \
+  [format "die %.2f x %.2f um against the frozen %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+
 # utilization
 # The outline is sized for 46% at the floorplan. Placement adds buffers and resizes
 # cells, so the placed figure may stand a few points higher but never lower.

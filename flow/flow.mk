@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place cts route finish place-report
 synth floorplan place cts route finish:
-	python3 $(FLOW_ROOT)/flow/stages.py prepare $(FLOW_RESULTS)
+	python3 $(FLOW_ROOT)/flow/stages.py prepare $(FLOW_RESULTS) $@
 	$(ORFS) $@
 	python3 $(FLOW_ROOT)/flow/stages.py record $(FLOW_RESULTS) $@
 

@@ -1,6 +1,7 @@
 # A deliberately broken copy of a placed database, to show that the floorplan check fails
 #
-# Moves res_data[0] east of res_data[1], and shifts one grid bank 5 um into its channel.
+# Moves res_data[0] east of res_data[1], shifts one grid bank 5 um into its channel, and
+# widens the die by one site beyond the frozen outline.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -20,5 +21,8 @@ foreach inst [$block getInsts] {
 lassign [$bank getLocation] bank_x bank_y
 $bank setPlacementStatus PLACED
 $bank setLocation [expr {$bank_x + 5 * $dbu}] $bank_y
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
 
 write_db $::env(BAD_ODB)

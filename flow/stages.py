@@ -2,10 +2,11 @@
 """Redo a flow stage when the content of its inputs changes, whatever their dates.
 
 The flow's make rules compare dates and see only the RTL and the SDC. Each stage here gets a
-hash of its own inputs and of the stage before it. 'prepare' runs ahead of the flow: a stage
-whose hash matches its stamp has its inputs dated back to the epoch, so that a fresh checkout
-reruns nothing, and the first stage that differs is removed with every later one. 'record'
-runs after the flow and stamps each stage that has its result.
+hash of its own inputs and of the stage before it. 'prepare' runs ahead of the flow up to a
+stage: each stage up to it whose hash matches its stamp has its inputs dated back to the
+epoch, so that a fresh checkout reruns nothing, and the first one that differs is removed with
+every later stage. Stages after the one asked for are left alone. 'record' runs after the flow
+and stamps each stage that has its result.
 """
 import glob
 import hashlib
@@ -86,9 +87,9 @@ def read_stamp(results, stage):
         return None
 
 
-def prepare(results):
+def prepare(results, last):
     hashes = stage_hashes()
-    for index, stage in enumerate(STAGES):
+    for index, stage in enumerate(STAGES[:STAGES.index(last) + 1]):
         if read_stamp(results, stage) == hashes[stage]:
             for path in input_files(stage):
                 if path.startswith(ROOT):
@@ -106,7 +107,7 @@ def prepare(results):
                 os.remove(stamp_path(results, later))
         print(f"stages: {stage} and later are redone ({removed} results removed)")
         return
-    print("stages: every stage matches its inputs")
+    print(f"stages: every stage up to {last} matches its inputs")
 
 
 def record(results, last):
@@ -121,10 +122,10 @@ def record(results, last):
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("prepare", "record"):
-        sys.exit("usage: stages.py prepare RESULTS | record RESULTS STAGE")
+    if len(sys.argv) != 4 or sys.argv[1] not in ("prepare", "record"):
+        sys.exit("usage: stages.py prepare|record RESULTS STAGE")
     if sys.argv[1] == "prepare":
-        prepare(sys.argv[2])
+        prepare(sys.argv[2], sys.argv[3])
     else:
         record(sys.argv[2], sys.argv[3])
 

@@ -1,0 +1,99 @@
+# Hold ECO on the routed database, one corner per session
+#
+# The stock repair loads both corners in one session and repairs before detailed
+# routing, and its last few hold misses show only in sign-off's single-corner timing on
+# extracted parasitics. This stage extracts the routed block at one corner, repairs
+# hold in every mode, legalizes the new buffers and routes only the nets that changed.
+# Environment: ECO_IN, ECO_OUT, ECO_CORNER (slow or fast), ECO_MARGIN (ps), ECO_THREADS.
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+set constraints [file normalize [file dirname [info script]]/../constraints]
+set tag [dict get {slow SS fast FF} $::env(ECO_CORNER)]
+set_thread_count $::env(ECO_THREADS)
+
+foreach lib [lsort [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${tag}_nldm_*.lib*]] {
+  read_liberty $lib
+}
+read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
+read_db $::env(ECO_IN)
+source $kit/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+# state before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+set ::clock_tree_built 1
+
+remove_fillers
+global_route -start_incremental
+
+# Scan shift first, with scan_en free, then the functional and BIST constraints on top.
+# The repair only adds buffers, so the order of the modes does not undo a repair.
+foreach mode {scan_shift func bist} {
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports test_mode]
+  }
+  read_sdc $constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  puts "eco: $mode at $::env(ECO_CORNER)"
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $::env(ECO_MARGIN) -verbose
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+}
+detailed_placement
+check_placement
+
+# Nets whose pins changed, or whose cells moved, lose their wires and are routed again.
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+    dict set dirty [$net getName] $net
+  }
+}
+foreach net [dict values $dirty] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength [dict keys $dirty]] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(ECO_OUT)].drc.rpt -verbose 1
+
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+global_connect
+check_placement
+write_db $::env(ECO_OUT)
