@@ -9,7 +9,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff signoff-run figures figures-bad views
+.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff signoff-run figures figures-bad views eco
 
 # Test command of the project, run by continuous integration.
 ci:
@@ -57,12 +57,36 @@ floorplan-check-bad: flow-ci
 cases:
 	python3 model/generate_cases.py
 
+# Hold ECO on the routed block, one corner per session, as its own flow variant. It is
+# redone when the routed block, the script or the constraints change.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/columnar_iso/eco
+ECO_INPUTS = $(FLOW_RESULTS)/stamps/finish flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
+ECO_MARGIN = 4
+ECO_THREADS = 8
+ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+	openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl
+
+eco: finish
+	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/columnar_iso/eco $(FLOW_WORK)/reports/asap7/columnar_iso/eco
+	@stamp=$$(echo $(ECO_MARGIN) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/stamp 2>/dev/null)" = "$$stamp" ]; then \
+		echo "eco: up to date"; exit 0; \
+	fi; \
+	rm -f $(ECO_RESULTS)/*; \
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
+	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_slow.odb ECO_CORNER=slow $(ECO) \
+		> $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_slow.log 2>&1 && \
+	ECO_IN=$(ECO_RESULTS)/eco_slow.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_CORNER=fast $(ECO) \
+		> $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_fast.log 2>&1 && \
+	$(MAKE) --no-print-directory flow-do-6_final.sdc flow-do-6_report flow-do-gds FLOW_VARIANT=eco && \
+	echo $$stamp > $(ECO_RESULTS)/stamp
+
 # Full sign-off, outside CI: the flow from a clean checkout to GDS, the sign-off command
 # and the project's own checks on the final database. signoff/pending lists what is open.
-FINAL = $(FLOW_RESULTS)/6_final.odb
+FINAL = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = signoff-run scan-sim scan-sim-bad four-state four-state-bad figures figures-bad
 
-signoff: finish
+signoff: eco
 	@rm -f build/signoff/results.txt
 	@mkdir -p build/signoff
 	@for check in $(SIGNOFF_CHECKS); do \
@@ -81,7 +105,7 @@ signoff-run:
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 | tee build/signoff/run.log
 
 # SLVT share, utilization, clock insertion and skew, one corner per session.
-FIGURES = FLOW_HOME=$(FLOW_HOME) FIGURES_ODB=$(FINAL) FIGURES_SPEF=$(FLOW_RESULTS)/6_final.spef \
+FIGURES = FLOW_HOME=$(FLOW_HOME) FIGURES_ODB=$(FINAL) FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef \
 	FIGURES_SDC=$(ROOT)/constraints/func.sdc
 
 figures:
@@ -102,15 +126,15 @@ figures-bad:
 # each mode. The timing models are written from the functional SDC without its driving
 # cell, which would otherwise be counted into every arc.
 VIEWS = build/views
-views: finish
+views: eco
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/constraints
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/columnar_iso.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/columnar_iso.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/columnar_iso.gds
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/columnar_iso.spef
 	cp constraints/*.sdc $(VIEWS)/constraints/
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/model.sdc
 	for corner in lef slow fast; do \
-		FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(FINAL) VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(FINAL) VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
 		VIEWS_SDC=$(VIEWS)/model.sdc VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
 		openroad -no_init -exit flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done

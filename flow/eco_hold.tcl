@@ -17,8 +17,23 @@ foreach lib [lsort [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LV
 read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
 read_db $::env(ECO_IN)
 source $kit/setRC.tcl
+
+# routing layers as in the flow
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
+
+# The axi_clk delay buffers and their output nets share names, which a Verilog netlist
+# cannot hold, so those nets are renamed.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "eco: net $name renamed ${name}_net"
+  }
+}
 
 # state before the repair
 set before [dict create]
@@ -40,6 +55,39 @@ set ::clock_tree_built 1
 
 remove_fillers
 global_route -start_incremental
+
+# Port buffers
+# Chain ends that the stitch joined straight to a scan port get a buffer, as every other
+# port has. Sign-off wants a buffer at each port that switches, so tied outputs are left.
+set buffer_cell [get_lib_cells */BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|axi_clk)$} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+    if {![regexp {^(BUF|TIE)} $master]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set core [$block getCoreArea]
+    set x [expr {max($x, [$core xMin] / double([$block getDbUnitsPerMicron]) + 1.0)}]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name [string map {[ _ ] {}} port_buffer_[$bterm getName]]
+    puts "eco: buffer at port [$bterm getName]"
+  }
+}
+
+# slew limits at this corner
+read_sdc $constraints/func.sdc
+set_propagated_clock [all_clocks]
+repair_design -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Scan shift first, with scan_en free, then the functional and BIST constraints on top.
 # The repair only adds buffers, so the order of the modes does not undo a repair.

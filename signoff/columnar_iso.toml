@@ -5,10 +5,14 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 patience = 4
 
+# The signed-off layout is the hold ECO's; -D layout=base judges the routed block before it.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/results/asap7/columnar_iso/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/columnar_iso/base/6_final.odb"
-gds = "build/flow/results/asap7/columnar_iso/base/6_final.gds"
+odb = "build/flow/results/asap7/columnar_iso/$layout/6_final.odb"
+gds = "build/flow/results/asap7/columnar_iso/$layout/6_final.gds"
 
 # IR feed points, as bumps on a 50 um pitch with VDD and VSS sites interleaved, on the M9
 # straps. Written by flow/power_sources.tcl from the floorplan database.

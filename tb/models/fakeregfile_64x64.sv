@@ -22,6 +22,7 @@ module fakeregfile_64x64 (
   time         write_time;
   logic [5:0]  read_address;
   logic [5:0]  write_address;
+  logic        armed = 1'b0;
 
   function automatic bit name_contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -78,10 +79,18 @@ module fakeregfile_64x64 (
       write_time = $time;
       write_address = waddr_in;
       if (read_time == $time && read_address == waddr_in) begin
-        $error("fakeregfile_64x64 %m: read and write of address %0d on one edge", waddr_in);
+        if (armed)
+          $error("fakeregfile_64x64 %m: read and write of address %0d on one edge", waddr_in);
         rdata_out <= 'x;
       end
     end
+  end
+
+  // Collisions are flagged from the first edge on which both ports are idle. Before that
+  // the collar's registers still hold their power-up values, and reset has not acted.
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0)
+      armed <= 1'b1;
   end
 
   // read port
@@ -90,7 +99,8 @@ module fakeregfile_64x64 (
       read_time = $time;
       read_address = raddr_in;
       if (write_time == $time && write_address == raddr_in) begin
-        $error("fakeregfile_64x64 %m: read and write of address %0d on one edge", raddr_in);
+        if (armed)
+          $error("fakeregfile_64x64 %m: read and write of address %0d on one edge", raddr_in);
         rdata_out <= 'x;
       end
       else begin
