@@ -9,7 +9,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff signoff-run figures figures-bad views eco
+.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff signoff-run figures figures-bad views eco layout-image
 
 # Test command of the project, run by continuous integration.
 ci:
@@ -74,9 +74,9 @@ eco: finish
 	fi; \
 	rm -f $(ECO_RESULTS)/*; \
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
-	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_slow.odb ECO_CORNER=slow $(ECO) \
+	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_slow.odb ECO_CORNER=slow ECO_ROUTE=0 $(ECO) \
 		> $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_slow.log 2>&1 && \
-	ECO_IN=$(ECO_RESULTS)/eco_slow.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_CORNER=fast $(ECO) \
+	ECO_IN=$(ECO_RESULTS)/eco_slow.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_CORNER=fast ECO_ROUTE=1 $(ECO) \
 		> $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_fast.log 2>&1 && \
 	$(MAKE) --no-print-directory flow-do-6_final.sdc flow-do-6_report flow-do-gds FLOW_VARIANT=eco && \
 	echo $$stamp > $(ECO_RESULTS)/stamp
@@ -139,3 +139,9 @@ views: eco
 		openroad -no_init -exit flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 	ls -l $(VIEWS)
+
+# Picture of the signed-off layout, committed as runs/layout.png
+layout-image: eco
+	@mkdir -p build/views
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL) IMAGE_PNG=$(ROOT)/build/views/layout.png \
+		openroad -no_init -exit flow/layout_image.tcl

@@ -200,9 +200,16 @@ abstract SRAM model.
 Deliverables
 ------------
 
-The Makefile builds all views below except the register map, from a clean checkout.
-The sign-off status of the block, and the measured figures, are given in the README.
-Timing and power figures that rest on the abstract SRAM model are estimates.
+``make views`` builds all views below except the register map, from a clean
+checkout, into build/views. They are taken from the hold ECO's database, the one that
+is signed off. The sign-off status of the block, and the measured figures, are given
+in the README. Timing and power figures that rest on the abstract SRAM model are
+estimates.
+
+The Liberty views are written one corner per session, so that the fast view gets
+fast-corner delays throughout, and from the functional SDC without its driving cell,
+which would otherwise be counted into every arc. The chip's own driver is then timed
+once, at the top.
 
 .. list-table::
    :header-rows: 1

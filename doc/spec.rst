@@ -920,6 +920,19 @@ tree is small, and its insertion delay is matched to that of ``clk`` so that pat
 between the domains see little skew inside the block. The project's scripts report
 skew and insertion delay per clock.
 
+Hold closure
+------------
+
+The flow repairs timing after the tree with both corners loaded and placement
+parasitics. The last hold misses, on scan-in paths, show only on extracted
+parasitics with one corner loaded, which is how sign-off times the block. A scripted
+ECO on the routed database (flow/eco_hold.tcl, ``make eco``) therefore extracts the
+block at the slow corner and repairs slew and hold in the three modes, does the same
+at the fast corner in a second session, and routes the block again from a new global
+route. The same stage buffers the scan ports that the chain stitch joined straight to
+a flop, and renames the nets behind the axi_clk delay buffers, whose names equal the
+buffers' own and cannot stand in a Verilog netlist.
+
 Estimates
 ---------
 

@@ -2,9 +2,10 @@
 #
 # The stock repair loads both corners in one session and repairs before detailed
 # routing, and its last few hold misses show only in sign-off's single-corner timing on
-# extracted parasitics. This stage extracts the routed block at one corner, repairs
-# hold in every mode, legalizes the new buffers and routes only the nets that changed.
-# Environment: ECO_IN, ECO_OUT, ECO_CORNER (slow or fast), ECO_MARGIN (ps), ECO_THREADS.
+# extracted parasitics. This stage extracts the block at one corner, repairs hold in
+# every mode and legalizes the new buffers, at the slow corner and then at the fast one.
+# Environment: ECO_IN, ECO_OUT, ECO_CORNER (slow or fast), ECO_MARGIN (ps), ECO_THREADS,
+# ECO_ROUTE (1 to route the block in this session).
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 set constraints [file normalize [file dirname [info script]]/../constraints]
@@ -54,7 +55,6 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 set ::clock_tree_built 1
 
 remove_fillers
-global_route -start_incremental
 
 # Port buffers
 # Chain ends that the stitch joined straight to a scan port get a buffer, as every other
@@ -136,12 +136,22 @@ foreach net [dict values $dirty] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength [dict keys $dirty]] nets to route again"
+puts "eco: [llength [dict keys $dirty]] nets changed"
 
-global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(ECO_OUT)].drc.rpt -verbose 1
-
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+# The first session only leaves its changed nets unrouted, and the second routes the
+# block again from a new global route. Routing only the changed nets into the old wires
+# left the detailed router with over 700,000 violations in its first pass.
+if {$::env(ECO_ROUTE)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 30 -verbose
+  detailed_route -output_drc [file rootname $::env(ECO_OUT)].drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+  check_placement
+}
 global_connect
-check_placement
 write_db $::env(ECO_OUT)
