@@ -9,7 +9,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff signoff-run figures figures-bad views eco layout-image
+.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views eco layout-image
 
 # Test command of the project, run by continuous integration.
 ci:
@@ -29,7 +29,7 @@ ci:
 	@! grep -q '^fail' build/ci/results.txt
 
 # Bench, coverage and mutants on the RTL.
-function:
+function: sram-view
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 4
 
 # The flow through global placement. It stops on an unconstrained endpoint, a constraint
@@ -37,7 +37,7 @@ function:
 flow-ci: place
 	cd $(ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -threads 4 -exit flow/check_placed.tcl
 
-early: flow-ci
+early: flow-ci sram-view
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/ci/early -j 4
 
 floorplan-check: flow-ci
@@ -53,6 +53,11 @@ floorplan-check-bad: flow-ci
 	grep -q '^FAIL  channels' build/check/bad.log
 	grep -q '^FAIL  frozen_outline' build/check/bad.log
 
+# The SRAM view that sign-off reads, written from the kit's at each run.
+sram-view:
+	@mkdir -p build/sram
+	python3 flow/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib build/sram/fakeregfile_64x64.lib
+
 # Bench cases from the reference model.
 cases:
 	python3 model/generate_cases.py
@@ -61,7 +66,9 @@ cases:
 # redone when the routed block, the script or the constraints change.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/columnar_iso/eco
 ECO_INPUTS = $(FLOW_RESULTS)/stamps/finish flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
-ECO_MARGIN = 4
+# The block is routed again after the fast-corner repair, which moved hold by up to
+# 4.3 ps on the first try (run r09), so the margin is twice that.
+ECO_MARGIN = 8
 ECO_THREADS = 8
 ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
 	openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl
@@ -101,7 +108,7 @@ signoff: eco
 	@! grep -q '^fail' build/signoff/results.txt
 
 # SIGNOFF OPEN, with every miss listed in signoff/pending, exits 0.
-signoff-run:
+signoff-run: sram-view
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 | tee build/signoff/run.log
 
 # SLVT share, utilization, clock insertion and skew, one corner per session.

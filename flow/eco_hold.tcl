@@ -83,14 +83,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# slew limits at this corner
-read_sdc $constraints/func.sdc
-set_propagated_clock [all_clocks]
-repair_design -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-
-# Scan shift first, with scan_en free, then the functional and BIST constraints on top.
-# The repair only adds buffers, so the order of the modes does not undo a repair.
+# Slew and hold, scan shift first, with scan_en free, then the functional and BIST
+# constraints on top. The repair only adds and sizes up buffers, so the order of the
+# modes does not undo a repair. The scan_en tree is repaired in scan shift alone, since
+# the other modes hold it constant.
 foreach mode {scan_shift func bist} {
   if {$mode eq "func"} {
     unset_case_analysis [get_ports test_mode]
@@ -98,6 +94,7 @@ foreach mode {scan_shift func bist} {
   read_sdc $constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   puts "eco: $mode at $::env(ECO_CORNER)"
+  repair_design -slew_margin 10 -verbose
   report_worst_slack -min -digits 1
   repair_timing -hold -hold_margin $::env(ECO_MARGIN) -verbose
   report_worst_slack -min -digits 1
@@ -149,8 +146,16 @@ if {$::env(ECO_ROUTE)} {
   }
   global_route -congestion_iterations 30 -verbose
   detailed_route -output_drc [file rootname $::env(ECO_OUT)].drc.rpt -droute_end_iter 64 -verbose 1
-  filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+  write_db [file rootname $::env(ECO_OUT)]_routed.odb
+
+  # Rows carry the Vt of their cells, so each flavour needs its own fill.
+  set fill_cells {}
+  foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
   check_placement
 }
 global_connect

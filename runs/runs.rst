@@ -83,13 +83,33 @@ give are marked with a dash.
      - -4.0 (SS)
      - 0
      - 216.00 x 108.00
+   * - r08
+     - 8586cab
+     - detailed route, GDS, sign-off
+     - 45,520
+     - +49.2
+     - 0
+     - -11.6 (SS)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
+   * - r09
+     - 8586cab
+     - hold ECO, GDS, sign-off
+     - 45,718
+     - +43.9
+     - 0
+     - -0.3 (FF)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
-r05 to r07. Hold is the worst of all modes and corners. No run has reached detailed routing, so there is no
-DRC count yet.
+r05 to r08. Hold is the worst of all modes and corners. From r08 on, slack and hold
+are sign-off's, on extracted parasitics, and the DRC count is sign-off's count of
+judged violations.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_tiles_per_region_32.rst``, ``r04_accept_from_flops.rst``,
 ``r05_first_clock_tree.rst``, ``r06_global_route.rst``,
-``r07_scan_shift_hold.rst``.
+``r07_scan_shift_hold.rst``, ``r08_first_routed_signoff.rst``,
+``r09_hold_eco.rst``.
