@@ -107,9 +107,10 @@ signoff: eco
 	@echo "signoff: $$(grep -c '^pass' build/signoff/results.txt) passed, $$(grep -c '^fail' build/signoff/results.txt) failed"
 	@! grep -q '^fail' build/signoff/results.txt
 
-# SIGNOFF OPEN, with every miss listed in signoff/pending, exits 0.
+# SIGNOFF OPEN, with every miss listed in signoff/pending, exits 0. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 signoff-run: sram-view
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 | tee build/signoff/run.log
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full -j 8 | tee build/signoff/run.log
 
 # SLVT share, utilization, clock insertion and skew, one corner per session.
 FIGURES = FLOW_HOME=$(FLOW_HOME) FIGURES_ODB=$(FINAL) FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef \
@@ -149,6 +150,6 @@ views: eco
 
 # Picture of the signed-off layout, committed as runs/layout.png
 layout-image: eco
-	@mkdir -p build/views
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL) IMAGE_PNG=$(ROOT)/build/views/layout.png \
+	@mkdir -p build/image
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL) IMAGE_PNG=$(ROOT)/build/image/layout.png \
 		openroad -no_init -exit flow/layout_image.tcl

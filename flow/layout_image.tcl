@@ -7,6 +7,6 @@ puts $script "gui::fit"
 puts $script "gui::set_display_controls \"Misc/Instances/*\" visible false"
 puts $script "gui::set_display_controls \"Nets/Power\" visible false"
 puts $script "gui::set_display_controls \"Nets/Ground\" visible false"
-puts $script "save_image -resolution 0.2 $::env(IMAGE_PNG)"
+puts $script "save_image -resolution 0.4 $::env(IMAGE_PNG)"
 close $script
 gui::show "source [file rootname $::env(IMAGE_PNG)].tcl" false
