@@ -110,6 +110,15 @@ give are marked with a dash.
      - -3.8 (FF)
      - 0 (0 DRC)
      - 216.00 x 108.00
+   * - r11
+     - 8586cab
+     - hold ECO, GDS, sign-off (rejected)
+     - 50,432
+     - -152.0
+     - --
+     - -2.7 (FF)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
@@ -121,4 +130,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_tiles_per_region_32.rst``, ``r04_accept_from_flops.rst``,
 ``r05_first_clock_tree.rst``, ``r06_global_route.rst``,
 ``r07_scan_shift_hold.rst``, ``r08_first_routed_signoff.rst``,
-``r09_hold_eco.rst``, ``r10_eco_margin.rst``.
+``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``.

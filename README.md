@@ -71,8 +71,9 @@ Closed:
 Open:
 - Hold at FF (-3.8 ps) and slew at FF (39 pins). The ECO routes the whole block again
   after its fast-corner repair, and the new clock wires move the skew between gated
-  and ungated branches (run r10). The ECO is to keep the clock wires, or route only
-  the changed nets.
+  and ungated branches (run r10). A larger hold margin with a fanout limit did not
+  cure it and broke setup (run r11, rejected). The ECO is to keep the clock wires, or
+  route only the changed nets.
 
 The project's own scripts stand beside sign-off for what the command does not
 measure: the scan shift simulation, the four-state reset simulation, the SLVT share,
