@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: the planned 50,000 is an estimate, and synthesis settings alone move a count by half
+cells = 84000                      # ceiling: twice the planned size of about 42,000 cells, since synthesis settings alone move a count by half
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail, macros at 1.5 mW each
@@ -81,3 +81,8 @@ max = 0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 1999
+
+# Outline fixed at RTL freeze: the 2:1 die of 216.00 x 108.00 um that 46% starting utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 23328
