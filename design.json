@@ -16,6 +16,7 @@
     "rtl/iso_deposit.sv",
     "rtl/iso_input_stage.sv",
     "rtl/iso_isolation.sv",
+    "rtl/iso_mode_buffer.sv",
     "rtl/iso_occupancy.sv",
     "rtl/iso_output_stage.sv",
     "rtl/iso_readout.sv",

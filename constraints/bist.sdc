@@ -19,9 +19,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # BIST select
 # The collars stay switched to the March controller for the whole run, so only the
-# controller's paths into and out of the SRAMs are timed in this mode. The running flop
-# drives the select, and its QN output is low while the BIST runs.
-set_case_analysis 0 [get_pins {u_control.u_bist.running$*/QN}]
+# controller's paths into and out of the SRAMs are timed in this mode. The select leaves
+# the run flop through a kept buffer, high while the BIST runs.
+set_case_analysis 1 [get_pins u_control.u_bist.u_select_buffer.u_cell/Y]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -9,7 +9,7 @@ tiles of 4 x 4 bins and gives a pileup density per region, and the second reads 
 cone window per candidate, from all sixteen banks in one cycle. Each candidate
 leaves as one result word, one per cycle. The block is one flat level,
 ``columnar_iso``, taken from RTL to GDS in ASAP7 at 1.0 GHz with 17 SRAM macros and
-about 50,000 cells (plan).
+about 42,000 cells (section "Outline").
 
 The ports, word formats, registers and the schedule seen at the ports are fixed in
 COLUMNAR-ISO interface. This plan explains how the design produces them, and how it
@@ -735,7 +735,10 @@ chains are stitched by location after placement by the project's own script, bec
 the flow's scan insertion does not serve ASAP7. The SDFH flop drives the chain from
 its inverting QN output, so the chain data inverts at every flop and the pattern
 generator must know each chain's inversion. A chain that passes from one clock to
-the other gets a lockup latch. The scan ports exist in the RTL from the start, with
+the other gets a lockup latch. Inside a chain the flops are grouped by the clock gate
+whose branch clocks them, so that a chain steps between two branches only where its
+strip of the core holds both, and each step that remains is a hold path across the
+difference between the branches (section "Clock tree"). The scan ports exist in the RTL from the start, with
 ``scan_out`` tied low until the chains are stitched.
 
 In test mode each collar bypasses its SRAM. It holds the SRAM's read and write
@@ -843,6 +846,14 @@ macro's abstract and is an estimate.
 
 So the core is near 220 x 110 um. The die adds a small margin for the pins.
 
+The first estimate of 50,000 cells did not hold. With TILES_PER_REGION at its
+largest, 32, synthesis gives about 42,000 cells with about 8,200 flops, so the
+planned size is about 42,000 cells, and the specification's cell ceiling of 84,000 is
+twice that. No logic is added to reach a size. At RTL freeze the first synthesis at
+46% gave the outline that is now fixed: a die of 216.00 x 108.00 um (23,328 um2),
+with a core of 211.68 x 103.68 um. flow/floorplan.tcl sets it, and the floorplan
+check in CI holds the placed design to it.
+
 Macro placement
 ^^^^^^^^^^^^^^^
 
@@ -911,14 +922,64 @@ the activity of the sustained workload run.
 Clock tree
 ----------
 
-The ``clk`` tree drives the flops of the clk domain and the 34 SRAM clock pins from
-one root at the west edge. The SRAM clock pins hang on the same tree as their collar
-registers, not on a separate macro tree, so the collar-to-SRAM paths see only local
-skew. The clock gates sit on the weight table halves, the occupancy map, the tile
-collection and median logic, the configuration copy and the BIST. The ``axi_clk``
-tree is small, and its insertion delay is matched to that of ``clk`` so that paths
-between the domains see little skew inside the block. The project's scripts report
-skew and insertion delay per clock.
+The ``clk`` tree drives about 8,000 flops, 22 clock gates and the 34 SRAM clock pins
+from one root at the west edge. The clock gates sit on the weight table halves, the
+occupancy map, the tile collection and median logic, the configuration copy and the
+BIST. The ``axi_clk`` tree is small, and delay buffers at its root match its mean
+insertion to that of ``clk``, so that paths between the domains see little skew
+inside the block.
+
+We derive the targets from the floorplan. The tree builder puts its root buffer at
+the centre of the registers, about 105 um east of the pin, and an H-tree then
+reaches the farthest leaf through about 53 + 26 + 26 + 13 + 7 um. That is about
+230 um of wire from the pin, or seven buffer stages of about 35 ps at SS with a
+BUFx12f every 35 um on M5. The pin's own transition, with the BUFx4 driver that the
+constraints assume, adds about 55 ps. The targets are therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - SS
+     - FF
+   * - Mean insertion of the ``clk`` registers
+     - 300 ps
+     - 190 ps
+   * - Skew over all ``clk`` registers, gated or not
+     - 40 ps
+     - 25 ps
+   * - Mean of each gated branch against the free tree
+     - within 10 ps
+     - within 10 ps
+
+The skew targets keep hold repair to a few paths. At FF a flop's clock to QN takes
+about 28 ps, the hold time is about 6 ps and the uncertainty 8 ps (run r10, path
+from ``correction_rows[4]`` to ``kept[0][23]``). A scan step, QN straight to SI,
+therefore holds without a buffer while its capture clock is at most about 14 ps
+later than its launch clock, and a data path with one more cell (about 15 ps) holds
+across about 29 ps. The chains keep their steps inside one branch wherever they can
+(section "Scan"), so the gated branches' means must lie within 10 ps of the free
+tree's, and the whole register tree within 25 ps at FF. At SS the delays are about
+1.6 times those at FF, which gives 40 ps. flow/figures.tcl measures each figure on
+the final database and prints it with its target.
+
+The tree builder treats the clock gates as sinks of their own tree and balances that
+tree against the register tree by a delay buffer at the register tree's root. The
+tree uses BUFx12f and BUFx16f under a BUFx24 root, because BUFx24 at every level
+took 40 to 48 ps a stage at SS.
+
+The SRAMs are kept off the tree builder's macro tree, which clocked them about 150 ps
+ahead of their collars. Each SRAM instead gets a BUFx24 beside its clock pins, fed
+from the register tree five levels above the leaf of its collar, so that it sees its
+clock about 100 ps ahead of the collar registers. Its inputs need 50 ps of hold at
+every corner, which the short collar-to-SRAM paths cannot give otherwise. These
+seventeen taps load the register tree's trunk after the tree builder has balanced it,
+which left every gated branch early, by up to 43 ps at SS in run r10's estimate. The
+clock tree stage therefore measures each gated branch against the free tree on
+placement parasitics and puts delay buffers (BUFx2, about 12 ps each at SS) ahead
+of each clock gate whose branch is more than 6 ps early. In run r12 this took 37
+buffers and left every branch between 0.5 ps early and 10.6 ps late.
 
 Hold closure
 ------------

@@ -50,6 +50,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # clock tree
 # Timing repair waits for POST_CTS_TCL, which reads the SDC again once the tree exists.
+# The tree builder's default puts BUFx24 at every level, at 40 to 48 ps a stage at SS.
+# BUFx12f and BUFx16f under a BUFx24 root took 12 ps off the mean insertion on the same
+# placement, with as many buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

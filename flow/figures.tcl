@@ -18,7 +18,13 @@ proc judge {name ok text} {
   puts $out "$verdict\t$name\t$text"
 }
 
+# The kit holds a second, later SIMPLE_RVT_FF library. Only the first of each set is
+# read, as sign-off does.
+set loaded {}
 foreach lib [lsort [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${tag}_nldm_*.lib*]] {
+  regexp {asap7sc7p5t_(\w+?)_nldm} [file tail $lib] -> family
+  if {$family in $loaded} continue
+  lappend loaded $family
   read_liberty $lib
 }
 read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
@@ -188,6 +194,62 @@ foreach clock {clk axi_clk} {
     puts $out [format "INFO\tport_registers_%s\t%d registers, late arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $clock $count $low $high $mean [expr {$high - $low}]]
     puts [format "INFO  port_registers_%s  %d registers, %.1f to %.1f ps, spread %.1f ps" $clock $count $low $high [expr {$high - $low}]]
   }
+}
+
+# Gated branches
+# Each clock gate's registers, reached through clock buffers, against the registers on
+# the free clk tree. A gated branch that arrives late turns every scan step and data path
+# from a free register into it into a hold path across that difference.
+set free_pins {}
+set gate_pins [dict create]
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set gate free
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$gate eq "free"} {
+    lappend free_pins $pin
+  } else {
+    dict lappend gate_pins $gate $pin
+  }
+}
+lassign [arrival_figures $free_pins] count low mean high
+set free_mean $mean
+puts $out [format "INFO\tfree_clk\t%d registers, late arrival %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
+set widest 0.0
+dict for {gate pins} $gate_pins {
+  lassign [arrival_figures $pins] count low mean high
+  set offset [expr {$mean - $free_mean}]
+  if {abs($offset) > abs($widest)} {
+    set widest $offset
+  }
+  puts $out [format "INFO\tgated_branch\t%s: %d registers, mean %.1f ps, %+.1f ps from the free tree, %.1f to %.1f ps" [string map {\\ ""} $gate] $count $mean $offset $low $high]
+}
+puts $out [format "INFO\tgated_offset\t%d gates, widest mean difference %+.1f ps from the free tree" [dict size $gate_pins] $widest]
+puts [format "INFO  gated_offset  %d gates, widest %+.1f ps" [dict size $gate_pins] $widest]
+
+# The clock tree's own targets, from the floorplan (plan, section "Clock tree"). They
+# are reported against the figures here and judged by the timing that they serve.
+set registers [concat $free_pins {*}[dict values $gate_pins]]
+lassign [arrival_figures $registers] count low mean high
+lassign [dict get {slow {300 40 10} fast {190 25 10}} $corner] insertion_target skew_target offset_target
+foreach {name value target} [list insertion $mean $insertion_target skew [expr {$high - $low}] $skew_target \
+    gated_offset [expr {abs($widest)}] $offset_target] {
+  set state [expr {$value <= $target ? "within" : "over"}]
+  puts $out [format "INFO\tclock_tree_%s\t%.1f ps against the target of %d ps (%s)" $name $value $target $state]
+  puts [format "INFO  clock_tree_%s  %.1f ps, target %d ps, %s" $name $value $target $state]
 }
 
 # The two trees are matched so that paths between the domains see little skew. The bar is

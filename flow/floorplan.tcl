@@ -1,4 +1,4 @@
-# Core outline from the synthesized netlist: 2:1, long edge north, 46% utilization
+# Core outline, fixed at RTL freeze
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -22,18 +22,14 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set utilization 0.46
-set row_height 0.270
-set site_width 0.054
+# The outline was fixed at RTL freeze: the 2:1 die that 46% starting utilization gave the
+# frozen RTL's synthesis. With equal margins of 2.16 um the core is 2h + 2m wide for a
+# core height h, where h solved (2h + 2m) h = core area, rounded to pairs of rows.
+set die_width 216.00
+set die_height 108.00
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die is the 2:1 rectangle. With equal margins the core is then 2h + 2m wide for a
-# core height h, so h solves (2h + 2m) h = core area, rounded to pairs of rows.
-set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
-set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {2.0 * $die_height}]
+set site_width 0.054
+set core_height [expr {$die_height - 2 * $margin}]
 set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -41,5 +37,9 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "Floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
+
+# The BIST select buffer carries the bist mode's case analysis, so repair must keep it.
+set_dont_touch [get_cells u_control.u_bist.u_select_buffer.u_cell]

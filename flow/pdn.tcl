@@ -2,7 +2,13 @@
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# global_connect skips cells kept from repair, so the BIST select buffer takes its
+# supplies with the flag lifted.
+set kept [get_cells u_control.u_bist.u_select_buffer.u_cell]
+unset_dont_touch $kept
 global_connect
+set_dont_touch $kept
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid

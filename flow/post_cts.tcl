@@ -57,6 +57,75 @@ foreach inst [$block getInsts] {
   incr index
 }
 
+# Gated branches
+# The SRAM taps above load the register tree's trunk after the tree builder has balanced
+# it against the clock gates, which left every gated branch early, by up to 43 ps at SS
+# in run r10's estimate. Each scan step or data path from a free register into an early
+# branch is then a hold path across that difference. Each gate whose registers' mean
+# arrival is more than 6 ps ahead of the free tree's gets delay buffers ahead of it.
+proc branch_arrivals {} {
+  set free {}
+  set gates [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set gate free
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$inst getName]
+        break
+      }
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+      set net [[$inst findITerm A] getNet]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$gate eq "free"} {
+      lappend free $arrival
+    } else {
+      dict lappend gates $gate $arrival
+    }
+  }
+  set offsets [dict create]
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  dict for {gate arrivals} $gates {
+    dict set offsets $gate [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $free_mean}]
+  }
+  return $offsets
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_cell BUFx2_ASAP7_75t_L
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  set early {}
+  dict for {gate offset} [branch_arrivals] {
+    if {$offset < -6.0} {
+      lappend early $gate
+    }
+  }
+  if {![llength $early]} break
+  foreach gate $early {
+    set inst [$block findInst $gate]
+    set clock_pin [get_pins [$inst getName]/CLK]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name gate_delay_$added -net_name gate_delay_$added
+    incr added
+  }
+  estimate_parasitics -placement
+}
+dict for {gate offset} [branch_arrivals] {
+  puts [format "Gated branch %s: %+.1f ps from the free tree" $gate $offset]
+}
+puts "Gated branches: $added delay buffers"
+
 # axi_clk insertion delay
 # The axi_clk tree is far smaller than clk's. Buffers at its root bring its mean latency up
 # to clk's, so that paths between the domains see little skew.

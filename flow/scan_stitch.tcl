@@ -62,6 +62,23 @@ proc first_stage {flop} {
   return 0
 }
 
+# The clock gate whose branch clocks a flop, or "free" for the ungated tree.
+proc clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return free
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -104,21 +121,41 @@ puts "Scan stitch: $count flops on clocks $domains"
 # chains
 # Equal slices of the flops sorted from west to east give each chain a vertical strip.
 # Inside a chain the clk flops come first and the axi_clk flops last, so a chain changes
-# clock at most once, through one lockup latch.
+# clock at most once, through one lockup latch. The flops of one clock are grouped by
+# clock gate, each group in a serpentine and the groups from south to north. Each step
+# between two gated branches, or between a branch and the free tree, is a hold path
+# across their insertion difference, so a chain takes as few of them as its strip allows.
 set flops [lsort -integer -index 0 $flops]
 set order {}
+set branch_steps 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set members {}
   foreach domain {clk axi_clk} {
-    set part {}
+    set groups [dict create]
     foreach entry [lrange $flops $first $last] {
       if {[lindex $entry 1] eq $domain} {
-        lappend part [lindex $entry 2]
+        set flop [lindex $entry 2]
+        dict lappend groups [clock_gate $flop] $flop
       }
     }
-    lappend members [serpentine $part]
+    set keyed {}
+    dict for {gate group} $groups {
+      set sum 0
+      foreach flop $group {
+        incr sum [lindex [center $flop] 1]
+      }
+      lappend keyed [list [expr {$sum / [llength $group]}] $gate]
+    }
+    set part {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      set part [concat $part [serpentine [dict get $groups [lindex $entry 1]]]]
+    }
+    if {[dict size $groups] > 1} {
+      incr branch_steps [expr {[dict size $groups] - 1}]
+    }
+    lappend members $part
   }
   foreach entry [lrange $flops $first $last] {
     if {[lindex $entry 1] ni {clk axi_clk}} {
@@ -212,15 +249,18 @@ global_connect
 # balance
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts "Scan stitch: $chains chains of $shortest to $longest flops, $lockups lockup latches"
+puts "Scan stitch: $chains chains of $shortest to $longest flops, $lockups lockup latches, $branch_steps steps between clock branches"
 if {$shortest < 0.95 * $longest} {
   error "scan chains are out of balance: $shortest to $longest flops"
 }
 
 # scan_en and test_mode
 # Both are constant in the functional SDC, so neither port buffering nor the flow's design
-# repair touches their nets, which reach thousands of pins. They get a port buffer and a
-# buffer tree here, with the case analysis lifted meanwhile.
+# repair touches their nets, which reach thousands of pins. Each gets a port buffer and a
+# planned tree with at most 32 loads on any buffer, with the case analysis lifted meanwhile.
+# Left to repair_design alone, the test_mode tree ended in buffers of over 100 loads whose
+# slew the routed block could not hold (run r10).
+set tree_fanout 32
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 estimate_parasitics -placement
@@ -231,6 +271,53 @@ foreach port {scan_en test_mode} {
   set y [expr {[$box yMin] / double($dbu)}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] -location [list $x $y] \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
+
+  # Loads are taken in bands from south to north, west to east in each band, and each run
+  # of $tree_fanout gets a buffer at its centre. The new buffers are the next level's loads.
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set net [[$buffer findITerm Y] getNet]
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $tree_fanout} break
+    set bands [expr {max(1, int(sqrt(double($count) / $tree_fanout)))}]
+    set keyed {}
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] x y
+      lappend keyed [list $x $y $iterm]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set per_band [expr {($count + $bands - 1) / $bands}]
+    set index 0
+    for {set band 0} {$band < $bands} {incr band} {
+      set row [lsort -integer -index 0 [lrange $keyed [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
+      for {set first 0} {$first < [llength $row]} {incr first $tree_fanout} {
+        set group [lrange $row $first [expr {$first + $tree_fanout - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach entry $group {
+          lassign $entry x y iterm
+          incr sum_x $x
+          incr sum_y $y
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set x [expr {$sum_x / double([llength $group]) / $dbu}]
+        set y [expr {$sum_y / double([llength $group]) / $dbu}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+          -location [list $x $y] -buffer_name ${port}_tree_${level}_$index -net_name ${port}_tree_${level}_$index
+        incr index
+      }
+    }
+    puts "Scan stitch: $port tree level $level, $count loads under $index buffers"
+    incr level
+  }
 }
 estimate_parasitics -placement
 repair_design

@@ -52,21 +52,30 @@ module iso_bist
     end
   end
 
+  logic run_state;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running <= 1'b0;
+      run_state <= 1'b0;
       done <= 1'b0;
       pass <= 1'b0;
     end else if (start) begin
-      running <= 1'b1;
+      run_state <= 1'b1;
       done <= 1'b0;
       pass <= 1'b0;
     end else if (finish) begin
-      running <= 1'b0;
+      run_state <= 1'b0;
       done <= 1'b1;
       pass <= ~(|fail);
     end
   end
+
+  // The BIST select leaves the run flop through a kept buffer. The bist mode's case
+  // analysis names its output pin, which synthesis cannot rename.
+  iso_mode_buffer u_select_buffer (
+    .select_in (run_state),
+    .select_out(running)
+  );
 
   // The sequencer and compare pipeline clock only during a run, and under rst_n so that
   // their synchronous reset still acts.

@@ -31,9 +31,10 @@ if [ "$mode" = bad ]; then
     || give_up "the reset could not be removed"
 fi
 
-# The clock gate is the kit's ICG model, renamed to the flavour that the wrapper uses.
-tclsh "$here/../scan/cell_models.tcl" "$kit" "$rtl/iso_clock_gate.sv" "$work/cells.v" \
-  || give_up "no clock gate model"
+# The kit cells in the RTL wrappers take the kit's models, renamed to their flavour.
+cat "$rtl/iso_clock_gate.sv" "$rtl/iso_mode_buffer.sv" > "$work/wrappers.sv"
+tclsh "$here/../scan/cell_models.tcl" "$kit" "$work/wrappers.sv" "$work/cells.v" \
+  || give_up "no model for the wrappers' kit cells"
 sources=$(ls "$rtl"/*_pkg.sv; ls "$rtl"/*.sv | grep -v '_pkg\.sv$')
 iverilog -g2012 -s four_state_tb -o "$work/four_state.vvp" "$here/four_state_tb.sv" $sources \
   "$root/tb/models/fakeregfile_64x64.sv" "$work/cells.v" \
