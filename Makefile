@@ -9,7 +9,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views eco layout-image
+.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views views-bad eco layout-image
 
 # Test command of the project, run by continuous integration.
 ci:
@@ -62,15 +62,16 @@ sram-view:
 cases:
 	python3 model/generate_cases.py
 
-# Hold ECO on the routed block, one corner per session, as its own flow variant. It is
-# redone when the routed block, the script or the constraints change.
+# Hold ECO on the routed block, as its own flow variant: extraction, the repair at both
+# corners, and each route attempt in a session of its own. It is redone when the routed
+# block, the script or the constraints change.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/columnar_iso/eco
 ECO_INPUTS = $(FLOW_RESULTS)/stamps/finish flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
-# The block is routed again after the fast-corner repair, which moved hold by up to
-# 4.3 ps on the first try (run r09), so the margin is twice that.
+# Hold margin in ps, for the wires of the changed nets, which are routed after the repair.
 ECO_MARGIN = 8
 ECO_THREADS = 8
 ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl
 
 eco: finish
@@ -81,10 +82,14 @@ eco: finish
 	fi; \
 	rm -f $(ECO_RESULTS)/*; \
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
-	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_slow.odb ECO_CORNER=slow ECO_ROUTE=0 $(ECO) \
-		> $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_slow.log 2>&1 && \
-	ECO_IN=$(ECO_RESULTS)/eco_slow.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_CORNER=fast ECO_ROUTE=1 $(ECO) \
-		> $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_fast.log 2>&1 && \
+	ECO_STEP=extract $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_extract.log 2>&1 && \
+	ECO_STEP=repair $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_repair.log 2>&1 && \
+	for attempt in 1 2 3 4 5 6; do \
+		ECO_STEP=route $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_route_$$attempt.log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ]; then break; fi; \
+		if [ $$code -ne 3 ] || [ $$attempt -eq 6 ]; then echo "eco: route failed, see eco_route_$$attempt.log"; exit 1; fi; \
+	done && \
 	$(MAKE) --no-print-directory flow-do-6_final.sdc flow-do-6_report flow-do-gds FLOW_VARIANT=eco && \
 	echo $$stamp > $(ECO_RESULTS)/stamp
 
@@ -130,26 +135,51 @@ figures-bad:
 	grep -q '^FAIL	slvt_share' build/figures/bad.txt
 	grep -q '^FAIL	clock_match' build/figures/bad.txt
 
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the SDC of
-# each mode. The timing models are written from the functional SDC without its driving
-# cell, which would otherwise be counted into every arc.
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, and an SDC of
+# each mode at each corner that reads without the sign-off helper. The timing models are
+# written from the functional SDC without its driving cell, which would otherwise be
+# counted into every arc. A session log with any warning beyond the kit's Liberty notes
+# (STA-1212) stops the target, since a constraint that matches nothing is only a warning.
 VIEWS = build/views
+VIEWS_WORK = build/views_work
+VIEWS_MODES = func scan_shift bist
+VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(FINAL) VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS)
+
 views: eco
-	@rm -rf $(VIEWS)
-	@mkdir -p $(VIEWS)/constraints
+	@rm -rf $(VIEWS) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS)/constraints $(VIEWS_WORK)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/columnar_iso.gds
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/columnar_iso.spef
-	cp constraints/*.sdc $(VIEWS)/constraints/
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/model.sdc
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_WORK)/model.sdc
 	for corner in lef slow fast; do \
-		FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(FINAL) VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
-		VIEWS_SDC=$(VIEWS)/model.sdc VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
-		openroad -no_init -exit flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+		$(VIEWS_SESSION) VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_CORNER=$$corner \
+		openroad -no_init -exit flow/write_views.tcl > $(VIEWS_WORK)/$$corner.log 2>&1 || exit 1; \
 	done
-	ls -l $(VIEWS)
+	for mode in $(VIEWS_MODES); do \
+		for corner in slow fast; do \
+			$(VIEWS_SESSION) VIEWS_SDC=constraints/$$mode.sdc VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+			openroad -no_init -exit flow/write_sdc.tcl > $(VIEWS_WORK)/sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+		done; \
+	done
+	@if grep -v 'STA-1212' $(VIEWS_WORK)/*.log | grep -E 'WARNING|ERROR|Error'; then exit 1; fi
+	tclsh flow/check_lef.tcl $(VIEWS)/columnar_iso.lef
+	ls -l $(VIEWS) $(VIEWS)/constraints
+
+# The LEF check must fail on a copy of the abstract with vtx_data[0] and vtx_data[1]
+# swapped.
+views-bad:
+	@mkdir -p build/check
+	sed -e 's/^\(  PIN\|  END\) vtx_data\[0\]$$/\1 swapped/' \
+		-e 's/^\(  PIN\|  END\) vtx_data\[1\]$$/\1 vtx_data[0]/' \
+		-e 's/^\(  PIN\|  END\) swapped$$/\1 vtx_data[1]/' \
+		$(VIEWS)/columnar_iso.lef > build/check/bad.lef
+	tclsh flow/check_lef.tcl build/check/bad.lef > build/check/bad_lef.log; test $$? -eq 1
+	grep -q "^FAIL  north_order: position 66 from the west holds 'vtx_data\[1\]'" build/check/bad_lef.log
 
 # Picture of the signed-off layout, committed as runs/layout.png
 layout-image: eco
 	@mkdir -p build/image
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL) IMAGE_PNG=$(ROOT)/build/image/layout.png \
-		openroad -no_init -exit flow/layout_image.tcl
+	for view in routed placement; do \
+		QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL) IMAGE_PNG=$(ROOT)/build/image/$$view.png IMAGE_VIEW=$$view \
+			openroad -no_init -exit flow/layout_image.tcl || exit 1; \
+	done

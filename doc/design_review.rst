@@ -96,9 +96,10 @@ Review of the plan
      - The locked cell ceiling is far above the planned 50,000 cells, so a netlist
        well beyond the plan would pass.
      - medium
-     - Not changed. The 50,000 is an estimate, and synthesis settings alone move a
-       count by half, so the ceiling is a guard against a runaway netlist. The
-       count of each synthesis is reported.
+     - Changed after the first synthesis. The planned size is corrected to about
+       42,000 cells, the size that TILES_PER_REGION = 32 gives, and the locked
+       ceiling is 84,000, twice that. No logic is added to reach a size. The count
+       of each synthesis is reported.
      - sign-off size check, and the cell count of each synthesis in the run
        records
    * - a
@@ -207,3 +208,70 @@ Second review of the plan
      - The pin starts one run per assertion, and done and pass hold until the next
        run.
      - ``+test=bist`` (pin held high)
+
+Review of the first full pass
+-----------------------------
+
+The run records of the first routed and signed-off layout (runs r05 to r11) and the
+flow scripts were read for the causes of its last misses. Each item below changed
+the design or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - 1
+     - Scan chains stepped between gated and free clock branches wherever the flops
+       of a strip interleaved (1,126 steps in r10). Each step is a hold path across
+       the branches' insertion difference, and the worst hold misses at FF were
+       such steps.
+     - high
+     - The stitch groups each chain's flops by clock gate, then by location
+       (flow/scan_stitch.tcl). 63 steps remain, each where a strip holds two
+       branches.
+     - run r12 (stitch log, chain balance 514 to 515), floorplan and scan check and
+       scan shift simulation in CI
+   * - 2
+     - The hold ECO routed the whole block again, clock nets included, and the new
+       clock wires moved the skew at FF by up to 12 ps after the repair (r10).
+     - high
+     - See run r12 and the ECO record for what the stage now keeps.
+     - run r12
+   * - 3
+     - The ECO repaired the fast corner in a session without the slow libraries,
+       so its hold buffers were first timed for setup at SS by sign-off (r11,
+       -152 ps).
+     - high
+     - The repair session loads both corners, and the stage fails when setup at SS
+       is negative in any mode, before and after routing.
+     - run r12, and the stage's own stop on r11's layout
+   * - 4
+     - One BUFx24 drove 109 loads of the test_mode tree, and its slew at FF broke
+       the limit after routing (r10).
+     - medium
+     - scan_en and test_mode get planned buffer trees of at most 32 loads a
+       buffer when the chains are stitched.
+     - run r12, sign-off electrical check
+   * - 5
+     - The gated clock branches arrived up to 31 ps ahead of the free tree at SS
+       (r10, routed), because the SRAM clock taps load the register trunk after
+       the tree builder has balanced it against the clock gates.
+     - medium
+     - Delay buffers ahead of each early clock gate at the tree step, a BUFx12f and
+       BUFx16f tree under a BUFx24 root, and targets for insertion, skew and branch
+       offsets derived in the plan and reported by flow/figures.tcl.
+     - run r12 (branches between -0.5 and +10.6 ps at the tree step, +14.5 ps at
+       most on the routed block), flow/figures.tcl in ``make signoff``
+   * - 6
+     - The bist mode's case analysis named a pin by the name that synthesis gave
+       the run flop (``running$*/QN``).
+     - low
+     - The BIST select leaves the run flop through a kept buffer
+       (``iso_mode_buffer``), whose output pin the SDC names.
+     - bench, coverage and mutants; sign-off timing in mode bist; ``signoff run
+       --early`` in CI, which fails on a constraint that matches nothing

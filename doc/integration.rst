@@ -1,55 +1,109 @@
 COLUMNAR-ISO integration notes
 ==============================
 
-COLUMNAR-ISO is delivered as one flat hard block, ``columnar_iso``, and the
-correlator carries six instances, one per barrel phi sector. These notes give what
-the chip must provide at the block's boundary and what it receives. The ports,
-formats and registers are specified in COLUMNAR-ISO interface, and the design,
-floorplan and clocking are explained in COLUMNAR-ISO design plan.
+COLUMNAR-ISO is delivered as one flat hard block, ``columnar_iso``, of 216.00 x
+108.00 um in ASAP7, and the correlator carries six instances, one per barrel phi
+sector. The block runs at 1.0 GHz and contains 17 ``fakeregfile_64x64`` SRAMs, memory
+BIST and full scan. Its ports, word formats and registers are specified in
+COLUMNAR-ISO interface, and its design, floorplan and clocking are explained in
+COLUMNAR-ISO design plan. These notes give what the chip must provide at the block's
+boundary and what it receives.
+
+The block is not signed off. In run r10, the latest full sign-off run, setup is met
+in every mode and hold is met at SS and at TT (+3.5 ps), but hold is missed at FF at
+the scan inputs of 25 flops, and the slew limit at FF is exceeded on 39 pins of one
+net. The worst slacks of each mode are given in section "Views". The figures in
+these notes are marked with the run that made them.
 
 Clocks
 ------
 
-The block has two clock pins on its west edge. ``clk`` runs at 1.0 GHz and
-``axi_clk`` at 500 MHz. Both must come from the same root with their rising edges
-aligned, so that each rising edge of ``axi_clk`` falls on a rising edge of ``clk``.
-The block has no synchronizers, and the paths between the two clocks are timed as
-synchronous paths.
+The block has two clock pins on its west edge. Both must come from the same root
+with their rising edges aligned, so that every rising edge of ``axi_clk`` falls on a
+rising edge of ``clk``. The block has no synchronizers, and every path between the
+two clocks is timed as a synchronous path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 29 29
+
+   * - Pin
+     - Functional and BIST
+     - Scan shift
+     - Insertion at SS, late / early
+     - Insertion at FF, late / early
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 350.3 / 302.8 ps
+     - 222.6 / 190.5 ps
+   * - ``axi_clk``
+     - 500 MHz
+     - 100 MHz
+     - 373.2 / 327.8 ps
+     - 218.3 / 192.5 ps
+
+The insertion is the delay from the block's clock pin to the clock input of one
+register near the mean of all the clock's registers, with 5% on-chip variation, in
+the functional mode (run r10). Setup is timed with the late figure and hold with the
+early one. The port budgets below count from this register's clock, so these figures
+are built into the stand-alone SDCs. The SDC of the bist mode names another register
+for ``clk``, whose figures differ from these by at most 1.2 ps. Inside the block the mean insertion of ``axi_clk`` is
+matched to that of ``clk``, at +22.7 ps from it at SS and -3.2 ps at FF (run r10), so
+the two pins can be balanced as if they fed one tree.
 
 The chip's clock tree must bring the rising edges of ``clk`` and ``axi_clk`` to the
-block's pins within 25 ps of each other, in either order and at all corners,
-including the variation of the chip's tree. The block's constraints add this 25 ps
-to the setup and hold uncertainty of all paths between the two clocks, in all modes,
-so a larger difference is not covered by its timing. Inside the block the insertion
-delay of ``axi_clk`` is matched to that of ``clk``, so the two pins can be balanced
-as if they fed one tree.
-
-During scan shift both clock pins are driven at 100 MHz, from the tester or the
-chip's test clock.
+block's pins within 25 ps of each other, in either order and at every corner,
+including the variation of the chip's own tree. The block's constraints add these
+25 ps to the setup and hold uncertainty of every path between the two clocks, in
+every mode, so a larger difference is not covered by its timing.
 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain. Both
-are synchronous and active low, and the chip's reset controller must assert and
-release each on its own clock. They are independent. Either can be asserted alone,
-and the other domain keeps working, as described in COLUMNAR-ISO interface, section
-"Resets".
+Both resets are synchronous and active low, and the chip's reset controller must
+assert and release each on its own clock. Either can be asserted alone while the
+other domain keeps working. The cycle-exact behaviour is given in COLUMNAR-ISO
+interface, section "Resets".
 
-Two points matter for the chip. After ``rst_n`` is released, the block takes vertex
-words at once but drops a first object word in the first 64 cycles and records it,
-so the regionalizer's first event must start at the 65th cycle or later. While
-``rst_n`` is low, AXI accesses to the status and BIST registers get SLVERR.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Pin
+     - Domain
+     - Asserted alone
+   * - ``rst_n``
+     - ``clk``
+     - The engine stops, and an event or a BIST run in progress is abandoned. The
+       streams and ``bist_start`` are ignored, and ``res_valid``, ``bist_done`` and
+       ``bist_pass`` are low. The error, event and BIST registers are reset, and an
+       AXI access to them gets SLVERR. The AXI slave and the configuration
+       registers keep working. After release, vertex words are taken at once, but
+       a first object word is dropped and recorded in the first 64 cycles, so the
+       regionalizer's first event must start in the 65th cycle or later.
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - The AXI slave accepts nothing, an access in progress is abandoned and the
+       configuration registers take their reset values. The engine goes on with
+       events and BIST runs, using the configuration that it copied last.
 
 Port budgets
 ------------
 
-Each budget is the part of the clock period that belongs to the chip, measured from
-the clock edge at the block's clock pin. For an input it is the latest arrival of
-the input at the block's pin, and for an output it is the time the receiver needs
-after the block's pin. The minimum delays are zero in both directions. Each port is
-timed as driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. Inputs are
-registered at the pins and outputs come straight from flops.
+Each budget is the part of the clock period that belongs to the chip. It counts from
+the clock at the registers, that is from the edge at the block's clock pin plus the
+insertion given in section "Clocks". An input budget is the latest arrival of the
+input at the block's pin, and an output budget is the time that the receiver needs
+after the block's pin. For example, at SS an object word must be at the pins by
+350 + 350.3 = 700.3 ps after the ``clk`` edge at the ``clk`` pin, and a result word
+is given to the chip 400 ps before the next clock at the registers, that is
+1,000 + 350.3 - 400 = 950.3 ps after the edge at the pin. Every minimum delay is
+zero, so an input must hold its value until the clock has reached the registers, the
+early insertion after the edge at the pin, and the block keeps its outputs stable
+until then as well. Each port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and
+loaded with 10 fF. The streams, ``rst_n`` and ``bist_start`` are registered at the
+pins, and every output comes straight from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -99,20 +153,21 @@ registered at the pins and outputs come straight from flops.
      - 50% of period
    * - Scan
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - shift clock
+     - ``clk``
      - west
      - 50% of period
      - 50% of period
 
-``test_mode`` is a static pin. In scan shift all ports have 50% of the shift clock's
-period.
+``test_mode`` is a static pin. In scan shift every port has 50% of the shift clock's
+period, that is 5 ns.
 
-North pin order
----------------
+Pins
+----
 
-The north edge carries the three streams in the correlator's order, west to east.
-Within each group the valid pin comes first, followed by the data bits LSB first.
-The LEF abstract carries this order and the exact positions.
+Signal pins are on M5 along the north edge and on M4 along the west edge, and the
+south and east edges carry none. The north edge carries the three streams in the
+correlator's order, west to east, each with its valid pin first and its data bits
+LSB first, on a pitch of 0.96 um. The LEF abstract gives every position.
 
 .. list-table::
    :header-rows: 1
@@ -120,22 +175,33 @@ The LEF abstract carries this order and the exact positions.
 
    * - Group
      - Pins, west to east
-     - Part of the edge
+     - Pin centres (x, um)
    * - Result stream
      - ``res_valid``, ``res_data[0]`` to ``res_data[63]``
-     - west
+     - 8.652 to 70.092
    * - Vertex lane
      - ``vtx_valid``, ``vtx_data[0]`` to ``vtx_data[31]``
-     - middle
+     - 92.652 to 123.372
    * - Object stream
      - ``obj_valid``, ``obj_data[0]`` to ``obj_data[63]``
-     - east
+     - 145.932 to 207.372
 
-The west edge carries the AXI4-Lite pins, the clocks and resets, and the scan and
-BIST pins. No pins are on the south and east edges.
+The west edge carries these groups from north to south, on a pitch of 0.672 um:
 
-Test pins and modes
--------------------
+- the AXI4-Lite pins in the order of the port table of COLUMNAR-ISO interface, each
+  bus LSB first, from ``s_axi_awvalid`` at y = 106.0 um to ``s_axi_rresp[1]`` at
+  y = 35.5 um,
+- ``clk``, ``axi_clk``, ``rst_n`` and ``axi_rst_n``, two slots apart, with two free
+  slots on either side of the group,
+- ``bist_start``, ``bist_done`` and ``bist_pass``,
+- ``test_mode`` and ``scan_en``, and then ``scan_in[i]`` and ``scan_out[i]`` in pairs
+  from chain 0 to chain 15, ending at y = 2.6 um.
+
+Test
+----
+
+The block runs in one of three modes, which the two test pins and the clock rates
+select.
 
 .. list-table::
    :header-rows: 1
@@ -158,84 +224,188 @@ Test pins and modes
      - 0
      - as in func
 
-The modes carry the names of their SDC files. The 16 scan chains run from
-``scan_in[i]`` to ``scan_out[i]``. With ``test_mode`` high each SRAM is bypassed, so
-capture works through the bypass and needs no SRAM content. The scan flops drive the
-chains from an inverting output, so the data of a chain inverts at every flop, and
-the pattern generator needs each chain's length and inversion from the stitched
-netlist. Capture is at the shift clock's rate, and at-speed testing of the SRAMs is
-done by the BIST.
+The modes carry the names of their SDC files. With ``test_mode`` high every SRAM is
+bypassed, so capture works through the bypass and needs no SRAM content. Capture is
+at the shift clock's rate, and the SRAMs are tested at speed by the BIST.
 
-BIST from a tester
-------------------
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops drive the chain
+from their inverting output, so the data inverts at every flop, and the pattern
+generator needs each chain's order and inversion from the stitched netlist. Chains 0
+and 1 start with ``clk`` flops and end with ``axi_clk`` flops, joined by a lockup
+latch, which is not counted in the table. A load of the longest chain takes 515
+cycles, or 5.15 us at 100 MHz.
 
-The BIST can be run from the pins alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Flops
+     - ``clk`` flops
+     - ``axi_clk`` flops
+   * - 0
+     - 514
+     - 232
+     - 282
+   * - 1
+     - 514
+     - 406
+     - 108
+   * - 2, 5, 7, 10, 13, 15
+     - 515 each
+     - all
+     -
+   * - 3, 4, 6, 8, 9, 11, 12, 14
+     - 514 each
+     - all
+     -
+
+The chains hold 8,230 flops in all (run r10).
+
+BIST
+----
+
+The BIST tests all 17 SRAMs at once with ``clk`` at 1.0 GHz. A run takes 1,287
+cycles from the cycle in which ``bist_start`` is on the pin to the first cycle with
+``bist_done`` high (run r10 bench), within the specification's 2,000. The SRAM
+content after a run needs no clearing before functional use.
+
+From a tester, with the pins alone:
 
 1. Run both clocks at their functional rates with ``test_mode`` and ``scan_en`` low,
    and hold ``obj_valid`` low.
 2. Release ``rst_n``.
 3. Drive ``bist_start`` high. The run starts at the first idle cycle, at once when
    no event is in progress, and ``bist_done`` falls.
-4. Wait for ``bist_done`` to rise. The specification bounds the run at 2,000 cycles,
-   and the plan expects 1,287.
-5. Read ``bist_pass`` while ``bist_done`` is high. It is 1 when all SRAMs passed.
+4. Wait for ``bist_done`` to rise.
+5. Read ``bist_pass`` while ``bist_done`` is high. It is 1 when every SRAM passed.
 6. Drive ``bist_start`` low before the next run. A pin held high starts one run
    only.
 
-The result of each SRAM, and a start by register instead of the pin, are reached
-through AXI4-Lite. The BIST registers are given in COLUMNAR-ISO interface, section
-"AXI4-Lite registers". The SRAM content after a run needs no clearing before
-functional use.
+From AXI4-Lite, with ``rst_n`` and ``axi_rst_n`` high:
+
+1. Write 1 to ``BIST_CONTROL`` (0x200). An OKAY response means that the run has
+   started. SLVERR means that the engine was busy with an event or a run, and the
+   write can be repeated.
+2. Read ``BIST_STATUS`` (0x204) until ``DONE`` (bit 1) is set.
+3. ``PASS`` (bit 2) is 1 when every SRAM passed. Otherwise ``BIST_FAIL`` (0x208)
+   names each failing SRAM by its bit.
+
+The registers, and the place of each SRAM in the layout, are given in COLUMNAR-ISO
+interface, section "BIST registers".
 
 Power
 -----
 
-The block's supply connects through its M8 and M9 mesh, which the LEF abstract gives
-as its supply pins. The block's static IR-drop limit of 3% per rail is counted from
-feed points on its M9 straps at a 50 um pitch. The chip's drop down to those points
-comes on top of this, so the chip's grid must keep that part within the share of the
-limit left to the chip. The SRAM power in the analysis is an estimate from the
-abstract SRAM model.
-
-Deliverables
-------------
-
-``make views`` builds all views below except the register map, from a clean
-checkout, into build/views. They are taken from the hold ECO's database, the one that
-is signed off. The sign-off status of the block, and the measured figures, are given
-in the README. Timing and power figures that rest on the abstract SRAM model are
-estimates.
-
-The Liberty views are written one corner per session, so that the fast view gets
-fast-corner delays throughout, and from the functional SDC without its driving cell,
-which would otherwise be counted into every arc. The chip's own driver is then timed
-once, at the top.
+The block is supplied through its power grid on M8 and M9, which the LEF abstract
+gives as supply pins. ``VDD`` and ``VSS`` each have 20 vertical straps on M9 and 10
+horizontal straps on M8. The specification's static IR-drop limit of 3% per rail is
+counted within the block, from feed points on its M9 straps at a 50 um pitch. The
+chip's drop down to those points comes on top, so the chip's grid must keep that part
+within the share of the limit left to the chip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 60 40
 
-   * - View
+   * - Estimate (run r10)
+     - Value
+   * - Static IR drop, ``VDD``
+     - 2.41% (16.9 mV)
+   * - Static IR drop, ``VSS``
+     - 2.57% (18.0 mV)
+   * - Power at TT in the bench's sustained workload
+     - 44.4 mW
+   * - Power of the 17 SRAMs within it
+     - 27.7 mW
+
+The kit's SRAM model is abstract and typical only, and the IR-drop analysis counts
+each SRAM at the specification's 1.5 mW. The power and IR-drop figures are therefore
+estimates, and so is the timing of every path into and out of an SRAM, at every
+corner.
+
+Views
+-----
+
+``make views`` builds the views below into build/views from the hold ECO's database,
+the one that sign-off judges. It also checks the LEF abstract for the pin sides, the
+north order, the supply pins and the obstructions (flow/check_lef.tcl). After it,
+``make views-bad`` shows that this check fails on an abstract with two north pins
+swapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
      - Content
-     - Source
-   * - GDS
-     - Routed layout
-     - Makefile
-   * - Netlist
-     - Verilog with the scan chains stitched
-     - Makefile
-   * - LEF abstract
-     - Outline, pins with the north order, obstructions, supply pins
-     - Makefile
-   * - Liberty
-     - Timing views at the SS and FF corners
-     - Makefile
-   * - SPEF
+   * - ``columnar_iso.gds``
+     - Routed and filled layout. Each SRAM is an empty cell of its name, because the
+       kit's SRAM has no layout, so the chip's GDS must supply it.
+   * - ``columnar_iso.v``
+     - Netlist with the scan chains stitched, without fill, decap and tap cells
+   * - ``columnar_iso.lef``
+     - Abstract with the outline, the signal pins, ``VDD`` and ``VSS`` pins on M8 and
+       M9, and obstructions over the whole outline on M1 to M7. M8 and M9 are free between
+       the supply pins.
+   * - ``columnar_iso_slow.lib``, ``columnar_iso_fast.lib``
+     - Timing models at SS and FF, each written in a session of its own corner.
+       Their header marks them as estimates.
+   * - ``columnar_iso.spef``
      - Extracted parasitics of the routed block
-     - Makefile
-   * - SDC
-     - One file for each mode (func, scan_shift, bist)
-     - Makefile
-   * - BIST register map
-     - COLUMNAR-ISO interface, section "AXI4-Lite registers"
-     - Document
+   * - ``constraints/MODE_CORNER.sdc``
+     - One SDC for each mode (func, scan_shift, bist) at each corner (slow, fast)
+
+The timing models are written from the functional constraints without their driving
+cell, which would otherwise be counted into every arc, so the chip's own driver is
+timed once, at the top. The BIST register map is part of COLUMNAR-ISO interface.
+
+The committed constraints place the port budgets with a helper of the sign-off
+installation, which the chip does not have. Each stand-alone SDC is written instead
+by ``write_sdc`` after the committed one has been read on the final layout, with the
+insertion of its corner added to every input delay and taken from every output delay
+(flow/write_sdc.tcl). Its header
+names the register and gives the insertion. We read each file in a plain OpenSTA
+session with the Liberty of its corner and the netlist, and each read without a
+warning. With the SPEF added, every file gave the worst slacks below, which the
+committed constraints give on the final database to within 0.001 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 26 26
+
+   * - Mode and corner (run r10)
+     - Setup (ps)
+     - Hold (ps)
+     - Worst input path, setup / hold (ps)
+     - Worst output path, setup / hold (ps)
+   * - func, SS
+     - +55.2
+     - +13.0
+     - +152.8 / +35.5
+     - +146.9 / +106.4
+   * - func, FF
+     - +235.1
+     - -3.8
+     - +271.9 / +5.5
+     - +235.1 / +52.4
+   * - scan_shift, SS
+     - +1,610.7
+     - +13.0
+     - +1,610.7 / +35.5
+     - +4,646.9 / +106.4
+   * - scan_shift, FF
+     - +2,591.6
+     - -3.8
+     - +2,591.6 / +5.5
+     - +4,735.1 / +52.4
+   * - bist, SS
+     - +55.2
+     - +13.0
+     - +151.6 / +35.5
+     - +148.2 / +106.4
+   * - bist, FF
+     - +234.1
+     - -3.8
+     - +272.8 / +5.5
+     - +234.1 / +51.3

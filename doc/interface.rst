@@ -531,27 +531,191 @@ Unmapped addresses answer SLVERR. Unused bits read as 0.
      - RW
      - 0
      - [15:0] count of error bit b, saturating at 0xFFFF; a write with ``s_axi_wstrb[0]`` or ``s_axi_wstrb[1]`` set clears it, whatever its data
-   * - 0x200
-     - ``BIST_CONTROL``
-     - clk
-     - WO
-     - 0
-     - [0] ``START``: writing 1 starts a run; reads as 0
-   * - 0x204
-     - ``BIST_STATUS``
-     - clk
-     - RO
-     - 0
-     - [0] running, [1] done, [2] pass
-   * - 0x208
-     - ``BIST_FAIL``
-     - clk
-     - RO
-     - 0
-     - [15:0] grid bank b failed, [16] candidate SRAM failed
 
 A count saturates at 0xFFFF. An error in the same cycle as a write that clears
 its bit or counter is kept: the bit stays set and the count is 1.
+
+BIST registers
+^^^^^^^^^^^^^^
+
+The BIST registers are in the clk domain and are reset by ``rst_n``. Bits not
+listed are ignored on a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 7 14 7 7 41
+
+   * - Address
+     - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0x200
+     - ``BIST_CONTROL``
+     - 0
+     - ``START``
+     - WO
+     - 0
+     - Writing 1 with ``s_axi_wstrb[0]`` set starts a run when the engine is idle
+       (section "BIST"). When it is not idle the write gets SLVERR and has no
+       effect. Writing 0 does nothing. Reads as 0.
+   * - 0x204
+     - ``BIST_STATUS``
+     - 0
+     - ``RUNNING``
+     - RO
+     - 0
+     - A run is going
+   * -
+     -
+     - 1
+     - ``DONE``
+     - RO
+     - 0
+     - The last run has finished, the same as the ``bist_done`` pin
+   * -
+     -
+     - 2
+     - ``PASS``
+     - RO
+     - 0
+     - The last run found no failing SRAM, the same as the ``bist_pass`` pin
+   * - 0x208
+     - ``BIST_FAIL``
+     - 15:0
+     - ``BANK``
+     - RO
+     - 0
+     - Bit b is set when grid bank b failed a compare
+   * -
+     -
+     - 16
+     - ``CANDIDATE``
+     - RO
+     - 0
+     - Set when the candidate SRAM failed a compare
+
+The table below gives the SRAM of each ``BIST_FAIL`` bit as it is placed (run r10),
+for locating a failure in the layout. Bank b holds the bins with eta mod 4 = b / 4 and phi mod 4 =
+b mod 4. The grid banks stand in two rows of eight, columns numbered 0 to 7 from west
+to east, and the candidate SRAM stands east of the north row. Each SRAM is
+8.36 x 28.00 um, and the position is its lower-left corner in the block's
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 8 14 12
+
+   * - Bit
+     - SRAM instance
+     - Row
+     - Column
+     - Position (um)
+     - Orientation
+   * - 0
+     - ``grid_bank[0].u_collar.u_sram.u_macro``
+     - north
+     - 0
+     - 42.552, 66.960
+     - MY
+   * - 1
+     - ``grid_bank[1].u_collar.u_sram.u_macro``
+     - north
+     - 1
+     - 66.912, 66.960
+     - R0
+   * - 2
+     - ``grid_bank[2].u_collar.u_sram.u_macro``
+     - north
+     - 2
+     - 75.272, 66.960
+     - MY
+   * - 3
+     - ``grid_bank[3].u_collar.u_sram.u_macro``
+     - north
+     - 3
+     - 99.632, 66.960
+     - R0
+   * - 4
+     - ``grid_bank[4].u_collar.u_sram.u_macro``
+     - north
+     - 4
+     - 107.992, 66.960
+     - MY
+   * - 5
+     - ``grid_bank[5].u_collar.u_sram.u_macro``
+     - north
+     - 5
+     - 132.352, 66.960
+     - R0
+   * - 6
+     - ``grid_bank[6].u_collar.u_sram.u_macro``
+     - north
+     - 6
+     - 140.712, 66.960
+     - MY
+   * - 7
+     - ``grid_bank[7].u_collar.u_sram.u_macro``
+     - north
+     - 7
+     - 165.072, 66.960
+     - R0
+   * - 8
+     - ``grid_bank[8].u_collar.u_sram.u_macro``
+     - south
+     - 0
+     - 42.552, 12.968
+     - R180
+   * - 9
+     - ``grid_bank[9].u_collar.u_sram.u_macro``
+     - south
+     - 1
+     - 66.912, 12.968
+     - MX
+   * - 10
+     - ``grid_bank[10].u_collar.u_sram.u_macro``
+     - south
+     - 2
+     - 75.272, 12.968
+     - R180
+   * - 11
+     - ``grid_bank[11].u_collar.u_sram.u_macro``
+     - south
+     - 3
+     - 99.632, 12.968
+     - MX
+   * - 12
+     - ``grid_bank[12].u_collar.u_sram.u_macro``
+     - south
+     - 4
+     - 107.992, 12.968
+     - R180
+   * - 13
+     - ``grid_bank[13].u_collar.u_sram.u_macro``
+     - south
+     - 5
+     - 132.352, 12.968
+     - MX
+   * - 14
+     - ``grid_bank[14].u_collar.u_sram.u_macro``
+     - south
+     - 6
+     - 140.712, 12.968
+     - R180
+   * - 15
+     - ``grid_bank[15].u_collar.u_sram.u_macro``
+     - south
+     - 7
+     - 165.072, 12.968
+     - MX
+   * - 16
+     - ``u_cand_collar.u_sram.u_macro``
+     - north
+     - east of 7
+     - 193.428, 66.960
+     - R0
 
 Transfers
 ^^^^^^^^^

@@ -985,14 +985,30 @@ Hold closure
 ------------
 
 The flow repairs timing after the tree with both corners loaded and placement
-parasitics. The last hold misses, on scan-in paths, show only on extracted
-parasitics with one corner loaded, which is how sign-off times the block. A scripted
-ECO on the routed database (flow/eco_hold.tcl, ``make eco``) therefore extracts the
-block at the slow corner and repairs slew and hold in the three modes, does the same
-at the fast corner in a second session, and routes the block again from a new global
-route. The same stage buffers the scan ports that the chain stitch joined straight to
-a flop, and renames the nets behind the axi_clk delay buffers, whose names equal the
-buffers' own and cannot stand in a Verilog netlist.
+parasitics. The last hold misses show only on extracted parasitics, which is how
+sign-off times the block, so a scripted ECO on the routed database
+(flow/eco_hold.tcl, ``make eco``) closes them. It runs in sessions of its own:
+
+- Extraction writes a SPEF and discards its database, because RCX rewrites the wires
+  of every net that it extracts.
+- The repair session reads that SPEF for the slow and the fast corner together. It
+  buffers the scan ports that the chain stitch joined straight to a flop, repairs
+  the slew of the scan_en and test_mode trees with their case analysis lifted, and
+  then repairs slew and hold in scan_shift, func and bist, with 8 ps of hold
+  margin. Since both corners are loaded, no hold buffer is allowed to cost setup at
+  SS. Cells that the repair left alone are locked while the new ones are legalized.
+  The stage stops if setup at SS is negative in any mode.
+- Only the nets whose pins changed, or whose M1 and M2 wires cross a new or moved
+  cell, lose their wires. They get guides from an incremental global route and are
+  routed into the kept wires. When the router stops on a pin without access
+  (DRT-1231), the nets beside that cell lose their wires too, and the route runs
+  again in a new session.
+- The routed block is filled, extracted again and checked once more for setup at
+  SS. The count of clock nets whose wires the router changed is reported, since the
+  router rips up clock nets beside the changed ones and nothing holds them.
+
+The same stage renames the nets behind the axi_clk delay buffers, whose names equal
+the buffers' own and cannot stand in a Verilog netlist.
 
 Estimates
 ---------
