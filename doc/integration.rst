@@ -9,11 +9,10 @@ COLUMNAR-ISO interface, and its design, floorplan and clocking are explained in
 COLUMNAR-ISO design plan. These notes give what the chip must provide at the block's
 boundary and what it receives.
 
-The block is not signed off. In run r10, the latest full sign-off run, setup is met
-in every mode and hold is met at SS and at TT (+3.5 ps), but hold is missed at FF at
-the scan inputs of 25 flops, and the slew limit at FF is exceeded on 39 pins of one
-net. The worst slacks of each mode are given in section "Views". The figures in
-these notes are marked with the run that made them.
+The block is signed off in run r13: setup is met in every mode at SS, and hold at
+SS, TT and FF. The worst slacks of each mode are given in section "Views". Most
+figures in these notes come from run r10, the layout before the last clock tree and
+ECO changes, and are marked with that run. They will be renewed from the release run.
 
 Clocks
 ------

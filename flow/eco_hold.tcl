@@ -174,7 +174,8 @@ if {$::env(ECO_STEP) eq "route"} {
   }
   close $handle
 
-  if {[catch {tee -variable route_log {detailed_route -output_drc $results/eco_route.drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+  set route [list detailed_route -output_drc $results/eco_route.drc.rpt -droute_end_iter 64 -verbose 1]
+  if {[catch {tee -variable route_log $route} message]} {
     set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
     if {$message ne "DRT-1231" || $found eq ""} {
       error $message
@@ -245,7 +246,6 @@ if {$::env(ECO_STEP) eq "route"} {
   exit
 }
 
-# state before the repair
 # state before the repair
 set clock_wires [dict create]
 set before [dict create]

@@ -36,7 +36,7 @@ set db [ord::get_db]
 if {[info exists ::env(FIGURES_BAD)] && $::env(FIGURES_BAD) == 1} {
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
+    if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
     set twin [$db findMaster ${base}_ASAP7_75t_SL]
     if {$twin ne "NULL"} {
       $inst swapMaster $twin

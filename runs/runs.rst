@@ -120,6 +120,25 @@ give are marked with a dash.
      - 0 (0 DRC)
      - 216.00 x 108.00
 
+   * - r12
+     - 5d60f0b
+     - routed block before the ECO
+     - 44,324
+     - +24.5
+     - 0
+     - -9.7 (SS)
+     - 0 (DRC not run)
+     - 216.00 x 108.00
+   * - r13
+     - 5d60f0b
+     - hold ECO, GDS, sign-off (SIGNOFF PASS)
+     - 44,558
+     - +24.1
+     - 0
+     - +7.8 (FF)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
+
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
 r05 to r08. Hold is the worst of all modes and corners. From r08 on, slack and hold
@@ -130,4 +149,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_tiles_per_region_32.rst``, ``r04_accept_from_flops.rst``,
 ``r05_first_clock_tree.rst``, ``r06_global_route.rst``,
 ``r07_scan_shift_hold.rst``, ``r08_first_routed_signoff.rst``,
-``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``.
+``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``,
+``r12_chains_trees_branches.rst``, ``r13_eco_signoff.rst``. Cells for r12 and r13 are
+the figure script's count of standard cells without taps, fill and decap.

@@ -3,15 +3,15 @@ columnar_iso,bench_bist_cycles,1287
 columnar_iso,bench_event_interval_cycles,450
 columnar_iso,bench_latency_cycles,407
 columnar_iso,bench_result_gap_cycles,0
-columnar_iso,cell_area_um2,6762.89
+columnar_iso,cell_area_um2,6578.35
 columnar_iso,core_area_um2,21947
 columnar_iso,die_area_um2,23328
 columnar_iso,excepted_endpoints,0
 columnar_iso,exceptions,4
-columnar_iso,hold_slack_ns,-0.003798
+columnar_iso,hold_slack_ns,0.007813
 columnar_iso,period_ns,1
-columnar_iso,power_mw,44.4476
-columnar_iso,setup_slack_ns,0.055152
-columnar_iso,synth_cells,41811
-columnar_iso,timed_endpoints,61953
-columnar_iso,wire_length_um,263577
+columnar_iso,power_mw,43.1702
+columnar_iso,setup_slack_ns,0.024068
+columnar_iso,synth_cells,41958
+columnar_iso,timed_endpoints,61954
+columnar_iso,wire_length_um,264777
