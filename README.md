@@ -10,10 +10,10 @@ to layout with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Placement of the signed-off layout: SRAMs in green, port nets of the result (light green), vertex (yellow), object (magenta) and AXI4-Lite (red) interfaces; routing hidden](runs/placement.png)
 
-The block is **signed off** at commit 97fc286 (flow and RTL; the ECO's route step was
-corrected afterwards, see below): `make signoff` ended in SIGNOFF PASS with 28 checks
-passed and `signoff/pending` empty (run r13). The routed picture is in
-[runs/layout.png](runs/layout.png).
+The block is **signed off**. In run r13, `make signoff` ended in SIGNOFF PASS with 28
+checks passed and `signoff/pending` empty, on the layout that the flow of commit
+97fc286 built, with the ECO's route step as corrected in commit 8ff532a (see Status).
+The routed picture is in [runs/layout.png](runs/layout.png).
 
 ## Targets and results
 
