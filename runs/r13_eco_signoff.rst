@@ -113,7 +113,9 @@ Checks seen to fail on bad inputs: the setup check stopped the stage on r11's la
 bist -151.9 ps``), and the clock-wire comparison found 554 of 666 clock nets changed
 between r08's block and r10's, and none on r08's block against itself.
 
-Not done: a whole ``make signoff`` from a clean checkout, timed, and ``signoff run
---release``. The clock wires are counted, not held: the router rips up clock nets
+After the commit of this record, ``signoff run --release`` on the same layout ended in
+SIGNOFF PASS with 29 checks passed, its figures within those of runs/signoff.csv.
+
+Not done: a whole ``make signoff`` from a clean checkout, timed. The clock wires are counted, not held: the router rips up clock nets
 beside the changed ones, and keeping them would need them made special nets in a DEF
 before routing.

@@ -87,8 +87,10 @@ Open and weak points:
 - One mutant survives: the `!bist_running` gate on `res_valid` stuck at 1. BIST
   starts only once the engine is idle, so no result is pending when it runs, and we
   know no input that tells the mutant apart. It is listed, not removed.
-- `make signoff` has not been run whole from a clean checkout and timed, and
-  `signoff run --release` has not been run.
+- `make signoff` has not been run whole from a clean checkout and timed, so there
+  is no Release 1.0 yet. `signoff run signoff/columnar_iso.toml --release` on the r13
+  layout, with the views built, ended in SIGNOFF PASS with 29 checks passed (the
+  figures matched runs/signoff.csv).
 
 The project's own scripts stand beside sign-off for what the command does not
 measure: the scan shift simulation, the four-state reset simulation, the SLVT share,
