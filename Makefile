@@ -9,6 +9,7 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 include flow/flow.mk
 include tests/checks.mk
 
+.PHONY: views-sdc views-sdc-bad
 .PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views views-bad eco layout-image
 
 # Test command of the project, run by continuous integration.
@@ -175,6 +176,48 @@ views-bad:
 		$(VIEWS)/columnar_iso.lef > build/check/bad.lef
 	tclsh flow/check_lef.tcl build/check/bad.lef > build/check/bad_lef.log; test $$? -eq 1
 	grep -q "^FAIL  north_order: position 66 from the west holds 'vtx_data\[1\]'" build/check/bad_lef.log
+
+# The stand-alone SDCs in a plain OpenSTA session: each must read without a warning and,
+# with the netlist view and SPEF, give the worst slacks, overall and at the ports, that
+# the committed SDC gives on the final database, to within 0.01 ps. Run after make views.
+VIEWS_SDC_OUT = build/views_sdc
+VIEWS_TIMING = FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(ROOT)/$(VIEWS) VIEWS_ODB=$(FINAL)
+
+views-sdc:
+	@rm -rf $(VIEWS_SDC_OUT)
+	@mkdir -p $(VIEWS_SDC_OUT)
+	@for mode in $(VIEWS_MODES); do \
+		for corner in slow fast; do \
+			$(VIEWS_TIMING) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=constraints/$$mode.sdc \
+				VIEWS_RESULT=$(VIEWS_SDC_OUT)/committed_$${mode}_$$corner.txt \
+				openroad -no_init -threads 1 -exit flow/views_timing.tcl \
+				> $(VIEWS_SDC_OUT)/committed_$${mode}_$$corner.log 2>&1 & \
+			$(VIEWS_TIMING) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				VIEWS_RESULT=$(VIEWS_SDC_OUT)/standalone_$${mode}_$$corner.txt \
+				sta -no_splash -exit flow/views_timing.tcl \
+				> $(VIEWS_SDC_OUT)/standalone_$${mode}_$$corner.log 2>&1 & \
+		done; \
+		wait; \
+	done
+	tclsh flow/compare_views_timing.tcl $(VIEWS_SDC_OUT) $(VIEWS_MODES) | tee $(VIEWS_SDC_OUT)/compare.txt; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# The same comparison must fail when the stand-alone SDC of func at SS has every input
+# delay -max taken down by 20 ps. Run after make views-sdc.
+VIEWS_BAD = build/check/views_bad
+views-sdc-bad:
+	@rm -rf $(VIEWS_BAD)
+	@mkdir -p $(VIEWS_BAD)/views/constraints $(VIEWS_BAD)/result
+	ln -s $(ROOT)/$(VIEWS)/columnar_iso.v $(ROOT)/$(VIEWS)/columnar_iso.spef $(VIEWS_BAD)/views/
+	awk '/^set_input_delay / && / -max / {$$2 = sprintf("%.4f", $$2 - 20)} {print}' \
+		$(VIEWS)/constraints/func_slow.sdc > $(VIEWS_BAD)/views/constraints/func_slow.sdc
+	! cmp -s $(VIEWS)/constraints/func_slow.sdc $(VIEWS_BAD)/views/constraints/func_slow.sdc
+	cp $(VIEWS_SDC_OUT)/committed_func_*.txt $(VIEWS_SDC_OUT)/standalone_func_fast.* $(VIEWS_BAD)/result/
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(ROOT)/$(VIEWS_BAD)/views VIEWS_MODE=func VIEWS_CORNER=slow \
+		VIEWS_RESULT=$(VIEWS_BAD)/result/standalone_func_slow.txt \
+		sta -no_splash -exit flow/views_timing.tcl > $(VIEWS_BAD)/result/standalone_func_slow.log 2>&1
+	tclsh flow/compare_views_timing.tcl $(VIEWS_BAD)/result func > $(VIEWS_BAD)/compare.txt; test $$? -eq 1
+	grep -q '^FAIL  func_slow in_setup: ' $(VIEWS_BAD)/compare.txt
 
 # Picture of the signed-off layout, committed as runs/layout.png
 layout-image: eco
