@@ -97,7 +97,7 @@ eco: finish
 # Full sign-off, outside CI: the flow from a clean checkout to GDS, the sign-off command
 # and the project's own checks on the final database. signoff/pending lists what is open.
 FINAL = $(ECO_RESULTS)/6_final.odb
-SIGNOFF_CHECKS = signoff-run scan-sim scan-sim-bad four-state four-state-bad figures figures-bad
+SIGNOFF_CHECKS = signoff-run scan-sim scan-sim-bad bist-sim bist-sim-bad four-state four-state-bad figures figures-bad
 
 signoff: eco
 	@rm -f build/signoff/results.txt
