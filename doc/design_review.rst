@@ -240,8 +240,13 @@ the design or the flow.
      - The hold ECO routed the whole block again, clock nets included, and the new
        clock wires moved the skew at FF by up to 12 ps after the repair (r10).
      - high
-     - See run r12 and the ECO record for what the stage now keeps.
-     - run r12
+     - RCX had rewritten the wires of every net that it extracted in the routing
+       session (the cause of r09's 774,000 violations). Extraction now runs in a
+       session of its own, and only the changed nets and the nets whose M1 and M2
+       wires cross a new or moved cell lose their wires, routed with incremental
+       guides.
+     - runs r13 and r14, in which the stage reports the clock nets that keep their
+       wires (654 of 715)
    * - 3
      - The ECO repaired the fast corner in a session without the slow libraries,
        so its hold buffers were first timed for setup at SS by sign-off (r11,
@@ -249,7 +254,7 @@ the design or the flow.
      - high
      - The repair session loads both corners, and the stage fails when setup at SS
        is negative in any mode, before and after routing.
-     - run r12, and the stage's own stop on r11's layout
+     - runs r13 and r14, and the stage's own stop on r11's layout
    * - 4
      - One BUFx24 drove 109 loads of the test_mode tree, and its slew at FF broke
        the limit after routing (r10).

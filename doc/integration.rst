@@ -9,10 +9,9 @@ COLUMNAR-ISO interface, and its design, floorplan and clocking are explained in
 COLUMNAR-ISO design plan. These notes give what the chip must provide at the block's
 boundary and what it receives.
 
-The block is signed off in run r13: setup is met in every mode at SS, and hold at
-SS, TT and FF. The worst slacks of each mode are given in section "Views". Most
-figures in these notes come from run r10, the layout before the last clock tree and
-ECO changes, and are marked with that run. They will be renewed from the release run.
+The block is signed off in release 1.0 (run r14): setup is met in every mode at SS,
+and hold at SS, TT and FF. The worst slacks of each mode are given in section
+"Views". Every figure in these notes comes from run r14 unless another run is named.
 
 Clocks
 ------
@@ -34,22 +33,22 @@ two clocks is timed as a synchronous path.
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 350.3 / 302.8 ps
-     - 222.6 / 190.5 ps
+     - 362.1 / 310.2 ps
+     - 225.8 / 193.7 ps
    * - ``axi_clk``
      - 500 MHz
      - 100 MHz
-     - 373.2 / 327.8 ps
-     - 218.3 / 192.5 ps
+     - 371.1 / 325.5 ps
+     - 216.6 / 191.1 ps
 
 The insertion is the delay from the block's clock pin to the clock input of one
 register near the mean of all the clock's registers, with 5% on-chip variation, in
-the functional mode (run r10). Setup is timed with the late figure and hold with the
-early one. The port budgets below count from this register's clock, so these figures
-are built into the stand-alone SDCs. The SDC of the bist mode names another register
-for ``clk``, whose figures differ from these by at most 1.2 ps. Inside the block the mean insertion of ``axi_clk`` is
-matched to that of ``clk``, at +22.7 ps from it at SS and -3.2 ps at FF (run r10), so
-the two pins can be balanced as if they fed one tree.
+the functional mode. Setup is timed with the late figure and hold with the early
+one. The port budgets below count from this register's clock, so these figures are
+built into the stand-alone SDCs. The SDC of the bist mode names another register for
+``clk``, whose figures differ from these by at most 0.4 ps. Inside the block the mean
+insertion of ``axi_clk`` is matched to that of ``clk``, at +9.7 ps from it at SS and
+-8.5 ps at FF, so the two pins can be balanced as if they fed one tree.
 
 The chip's clock tree must bring the rising edges of ``clk`` and ``axi_clk`` to the
 block's pins within 25 ps of each other, in either order and at every corner,
@@ -95,9 +94,9 @@ the clock at the registers, that is from the edge at the block's clock pin plus 
 insertion given in section "Clocks". An input budget is the latest arrival of the
 input at the block's pin, and an output budget is the time that the receiver needs
 after the block's pin. For example, at SS an object word must be at the pins by
-350 + 350.3 = 700.3 ps after the ``clk`` edge at the ``clk`` pin, and a result word
+350 + 362.1 = 712.1 ps after the ``clk`` edge at the ``clk`` pin, and a result word
 is given to the chip 400 ps before the next clock at the registers, that is
-1,000 + 350.3 - 400 = 950.3 ps after the edge at the pin. Every minimum delay is
+1,000 + 362.1 - 400 = 962.1 ps after the edge at the pin. Every minimum delay is
 zero, so an input must hold its value until the clock has reached the registers, the
 early insertion after the edge at the pin, and the block keeps its outputs stable
 until then as well. Each port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and
@@ -259,14 +258,15 @@ cycles, or 5.15 us at 100 MHz.
      - all
      -
 
-The chains hold 8,230 flops in all (run r10).
+The chains hold 8,230 flops in all.
 
 BIST
 ----
 
 The BIST tests all 17 SRAMs at once with ``clk`` at 1.0 GHz. A run takes 1,287
 cycles from the cycle in which ``bist_start`` is on the pin to the first cycle with
-``bist_done`` high (run r10 bench), within the specification's 2,000. The SRAM
+``bist_done`` high, within the specification's 2,000, both in the RTL bench and in
+the simulation of the final netlist (``make bist-sim``). The SRAM
 content after a run needs no clearing before functional use.
 
 From a tester, with the pins alone:
@@ -307,14 +307,14 @@ within the share of the limit left to the chip.
    :header-rows: 1
    :widths: 60 40
 
-   * - Estimate (run r10)
+   * - Estimate
      - Value
    * - Static IR drop, ``VDD``
-     - 2.41% (16.9 mV)
+     - 2.10% (14.7 mV)
    * - Static IR drop, ``VSS``
-     - 2.57% (18.0 mV)
+     - 2.54% (17.7 mV)
    * - Power at TT in the bench's sustained workload
-     - 44.4 mW
+     - 43.2 mW
    * - Power of the 17 SRAMs within it
      - 27.7 mW
 
@@ -351,7 +351,8 @@ swapped.
      - Timing models at SS and FF, each written in a session of its own corner.
        Their header marks them as estimates.
    * - ``columnar_iso.spef``
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block, for SS and FF alike, since the kit
+       has one set of RC rules
    * - ``constraints/MODE_CORNER.sdc``
      - One SDC for each mode (func, scan_shift, bist) at each corner (slow, fast)
 
@@ -363,48 +364,51 @@ The committed constraints place the port budgets with a helper of the sign-off
 installation, which the chip does not have. Each stand-alone SDC is written instead
 by ``write_sdc`` after the committed one has been read on the final layout, with the
 insertion of its corner added to every input delay and taken from every output delay
-(flow/write_sdc.tcl). Its header
-names the register and gives the insertion. We read each file in a plain OpenSTA
-session with the Liberty of its corner and the netlist, and each read without a
-warning. With the SPEF added, every file gave the worst slacks below, which the
-committed constraints give on the final database to within 0.001 ps.
+(flow/write_sdc.tcl). Its header names the register and gives the insertion.
+
+``make views-sdc`` reads each stand-alone SDC in a plain OpenSTA session with the
+Liberty of its corner, the netlist and the SPEF, and fails on any warning beyond the
+kit's Liberty notes or on a worst slack, overall or at the ports, that differs by
+more than 0.01 ps from what the committed SDC gives on the final database. Every file
+passed with the figures below, and ``make views-sdc-bad`` shows the check failing on
+a copy whose input delays were moved by 20 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 14 14 26 26
 
-   * - Mode and corner (run r10)
+   * - Mode and corner
      - Setup (ps)
      - Hold (ps)
      - Worst input path, setup / hold (ps)
      - Worst output path, setup / hold (ps)
    * - func, SS
-     - +55.2
-     - +13.0
-     - +152.8 / +35.5
-     - +146.9 / +106.4
+     - +24.1
+     - +25.9
+     - +148.0 / +36.0
+     - +138.0 / +106.9
    * - func, FF
-     - +235.1
-     - -3.8
-     - +271.9 / +5.5
-     - +235.1 / +52.4
+     - +234.7
+     - +7.8
+     - +301.7 / +7.9
+     - +234.7 / +42.0
    * - scan_shift, SS
-     - +1,610.7
-     - +13.0
-     - +1,610.7 / +35.5
-     - +4,646.9 / +106.4
+     - +4,279.0
+     - +25.9
+     - +4,279.0 / +36.0
+     - +4,638.0 / +106.9
    * - scan_shift, FF
-     - +2,591.6
-     - -3.8
-     - +2,591.6 / +5.5
-     - +4,735.1 / +52.4
+     - +4,550.1
+     - +7.8
+     - +4,550.1 / +7.9
+     - +4,734.7 / +42.0
    * - bist, SS
-     - +55.2
-     - +13.0
-     - +151.6 / +35.5
-     - +148.2 / +106.4
+     - +62.1
+     - +25.9
+     - +160.2 / +36.0
+     - +137.7 / +106.7
    * - bist, FF
-     - +234.1
-     - -3.8
-     - +272.8 / +5.5
-     - +234.1 / +51.3
+     - +234.4
+     - +7.8
+     - +305.7 / +8.1
+     - +234.4 / +41.7

@@ -138,6 +138,15 @@ give are marked with a dash.
      - +7.8 (FF)
      - 0 (0 DRC)
      - 216.00 x 108.00
+   * - r14
+     - 5d60f0b (flow at 1504b5f)
+     - clean checkout to sign-off, release 1.0 (SIGNOFF PASS)
+     - 44,558
+     - +24.1
+     - 0
+     - +7.8 (FF)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
@@ -150,5 +159,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r05_first_clock_tree.rst``, ``r06_global_route.rst``,
 ``r07_scan_shift_hold.rst``, ``r08_first_routed_signoff.rst``,
 ``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``,
-``r12_chains_trees_branches.rst``, ``r13_eco_signoff.rst``. Cells for r12 and r13 are
-the figure script's count of standard cells without taps, fill and decap.
+``r12_chains_trees_branches.rst``, ``r13_eco_signoff.rst``, ``r14_release.rst``.
+Cells for r12 to r14 are the figure script's count of standard cells without taps,
+fill and decap.

@@ -10,21 +10,20 @@ to layout with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Placement of the signed-off layout: SRAMs in green, port nets of the result (light green), vertex (yellow), object (magenta) and AXI4-Lite (red) interfaces; routing hidden](runs/placement.png)
 
-The block is **signed off**. In run r13, `make signoff` ended in SIGNOFF PASS with 28
-checks passed and `signoff/pending` empty, on the layout that the flow of commit
-97fc286 built, with the ECO's route step as corrected in commit 8ff532a (see Status).
-The routed picture is in [runs/layout.png](runs/layout.png).
+The block is **signed off** as release 1.0. In run r14, `make signoff` rebuilt it from
+a clean checkout of commit 1504b5f to GDS, ran the hold ECO, the sign-off command and
+the project's own checks, and ended in SIGNOFF PASS with `signoff/pending` empty.
+The figures below come from that run unless another run is named, and the routed
+picture is in [runs/layout.png](runs/layout.png).
 
 ## Targets and results
-
-All figures are from run r13 unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Event interval | 450 cycles at most | 450 (bench sends at the slot) |
 | Latency, first object in to last result out | 410 cycles at most | 407 |
 | Result gap in the cone phase | 0 | 0 |
-| BIST length | under 2,000 cycles | 1,287 |
+| BIST length, every SRAM passing | under 2,000 cycles | 1,287 on RTL and on the final netlist |
 | Coverage, lines and branches | 90% | 100% and 99.6% |
 | Mutants caught | 85% of all, 70% of control | 29 of 30 and 20 of 20 |
 | Cells | about 42,000 planned (ceiling 84,000) | 41,958 after synthesis, 44,558 placed |
@@ -45,6 +44,55 @@ view without its placeholder internal power tables (`make sram-view`), so that e
 SRAM counts at the specification's 1.5 mW. With the kit's view as it is, the SRAMs
 drew 119 mW and the drop was 7.1% (run r09).
 
+## Release 1.0
+
+| Item | Result |
+|---|---|
+| Commit built | 1504b5f, from a clean checkout with an empty build folder |
+| `make signoff` | SIGNOFF PASS, 28 checks, `signoff/pending` empty; own checks passed |
+| Wall time | 2 h 30 min: flow 80 min at four threads a stage, ECO 55 min at eight, sign-off and own checks 15 min |
+| `make signoff` again at commit 860f385, reusing the build | SIGNOFF PASS, and the own checks with the BIST simulation of the final netlist passed |
+| `make views`, `make views-bad`, `make views-sdc`, `make views-sdc-bad` | passed, at commit 860f385 on the same build |
+| `signoff run signoff/columnar_iso.toml --release` | SIGNOFF PASS, 29 checks, figures matching runs/signoff.csv |
+
+The record of the run is runs/r14_release.rst. The views are written into
+build/views from the database that sign-off judged, from committed scripts only:
+
+| View | Content |
+|---|---|
+| `columnar_iso.gds` | Routed and filled layout, merged with the cell layouts. Each SRAM is an empty cell, since the kit's SRAM has no layout |
+| `columnar_iso.lef` | Abstract: outline, signal pins by side and layer, `VDD` and `VSS` on M8 and M9, obstructions on M1 to M7 |
+| `columnar_iso_slow.lib`, `columnar_iso_fast.lib` | Timing models at SS and FF, each written in a session of its own corner (estimates, from the SRAM's typical model) |
+| `columnar_iso.v` | Netlist of the signed-off layout, with scan and the ECO's cells |
+| `columnar_iso.spef` | Extracted parasitics, one file for SS and FF, since the kit has one set of RC rules |
+| `constraints/MODE_CORNER.sdc` | Stand-alone SDC of each mode at SS and FF, with the clock insertion resolved |
+
+doc/integration.rst gives the clocks, resets, port budgets, pins, test and BIST
+procedures, power and the views' slacks, and doc/interface.rst the ports, word
+formats and the BIST register map.
+
+Open items, none of which fails a limit:
+- The clock tree misses two of the targets that the plan derives from the floorplan:
+  mean insertion 361.8 ps at SS against 300 ps, and gated branches up to 14.1 ps
+  late at SS against 10 ps. Skew over all registers is 28.9 ps at SS (target 40 ps)
+  and 28.4 ps at FF (target 25 ps). The path to the latest register holds the
+  clock pin's own transition (57 ps), a delay buffer that the tree builder puts at
+  the register tree's root to balance it against the clock gates' tree (48 ps) and
+  six more stages (run r12). The gated branches, set within -0.5 to +10.6 ps at the
+  tree step on placement parasitics, came out 9 to 15 ps late once routed.
+- The ECO keeps 654 of 715 clock nets' wires. The router also rips up clock nets
+  beside the changed ones, and nothing in it holds them, so the stage reports the
+  count instead of failing on it.
+- The stitch-time buffering does not repair the slew of the test_mode trunk, for a
+  cause not found. The ECO repairs it, with the case analysis lifted.
+- Setup at SS is +24.1 ps. The worst path runs from the BIST run flop through the
+  kept select buffer, which repair may not size, to a collar's write data register.
+- One mutant survives: the `!bist_running` gate on `res_valid` stuck at 1. BIST
+  starts only once the engine is idle, so no result is pending when it runs, and we
+  know no input that tells the mutant apart. It is listed, not removed.
+- CI takes about 22 minutes (run at commit 1504b5f), against an aim of 20, since the
+  planned test-control trees add about 4 minutes to global placement.
+
 ## RTL freeze
 
 The RTL was frozen at commit 8586cab with the outline of 216.00 x 108.00 um, which
@@ -52,51 +100,6 @@ flow/floorplan.tcl now sets and the floorplan check in CI holds. One change foll
 called for by a review finding (doc/design_review.rst, review of the first full
 pass, item 6): the BIST select leaves its run flop through a kept buffer, so that the
 bist mode's case analysis names a fixed pin (commit 5d60f0b).
-
-## Status
-
-Closed in run r13:
-- Full-size RTL, reference model, eleven bench runs, coverage and mutants, all in CI.
-- Scan on every flop, 16 chains stitched by location and grouped by clock gate,
-  lockup latches between the clocks, planned scan_en and test_mode trees.
-- Clock trees with the SRAM clocks on the register tree, gated branches balanced
-  against the free tree, and the axi_clk insertion matched to clk's.
-- The hold ECO on extracted parasitics at both corners, which routes only the nets it
-  changed (`make eco`).
-- `make signoff`: SIGNOFF PASS, and the project's own checks pass (scan shift of the
-  final netlist, four-state run, SLVT share and clock figures, each with its
-  bad-input run).
-- Hand-off views (`make views`, `make views-bad`).
-
-Open and weak points:
-- The ECO keeps 654 of 715 clock nets' wires. The router also rips up clock nets
-  beside the changed ones, and nothing in it holds them, so the stage reports the
-  count instead of failing on it.
-- The clock tree misses two of the targets that the plan derives from the floorplan:
-  mean insertion 361.8 ps at SS against 300 ps, and gated branches up to 14.1 ps
-  late at SS against 10 ps. Skew over all registers is 28.9 ps at SS (target 40 ps)
-  and 28.4 ps at FF (target 25 ps).
-- In r13 the ECO's route stopped twice on DRT-1231 and once, after a clean route, on
-  a quoting fault in the route step, which was then corrected. The last route step
-  was run by hand with the corrected script, and the remaining steps of `make eco`
-  (final report and GDS) and the ECO stamp followed by hand. The repair step ran
-  with the script as committed at 97fc286.
-- In the same `make signoff`, the figure script's bad-input run failed because it
-  tried to swap the kept BIST select buffer to SLVT. The damage now leaves kept
-  cells alone, and `make figures-bad` then passed on the r13 layout.
-- One mutant survives: the `!bist_running` gate on `res_valid` stuck at 1. BIST
-  starts only once the engine is idle, so no result is pending when it runs, and we
-  know no input that tells the mutant apart. It is listed, not removed.
-- `make signoff` has not been run whole from a clean checkout and timed, so there
-  is no Release 1.0 yet. `signoff run signoff/columnar_iso.toml --release` on the r13
-  layout, with the views built, ended in SIGNOFF PASS with 29 checks passed (the
-  figures matched runs/signoff.csv).
-
-The project's own scripts stand beside sign-off for what the command does not
-measure: the scan shift simulation, the four-state reset simulation, the SLVT share,
-utilization, and clock insertion, skew and gated-branch offsets per clock at each
-corner (flow/figures.tcl). Flat timing across a hierarchy does not apply, since the
-block is flat.
 
 ## Tools
 
@@ -108,30 +111,40 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python
 
     make ci
 
-This runs, in order: `signoff run signoff/columnar_iso.toml --only
-lock,design,bench,coverage,mutants`; the flow through global and detailed
-placement with a gate on macros, supplies and legality; `signoff run --early` on
-the placed database, which holds the constraints of every mode (unconstrained
-endpoints, constraints that match nothing, budgets, derates); and the floorplan
-and scan check, which must also reject a database broken on purpose; the scan
-shift simulation through every chain of the placed netlist; and the four-state
-reset simulation in Icarus. Each own check is also run on a broken input, which
-it must reject. It closes
+This runs, in order:
+- `signoff run signoff/columnar_iso.toml --only lock,design,bench,coverage,mutants`;
+- the flow through global and detailed placement, with a gate on macros, supplies
+  and legality;
+- `signoff run --early` on the placed database, which holds the constraints of every
+  mode (unconstrained endpoints, constraints that match nothing, budgets, derates);
+- the floorplan and scan check;
+- the scan shift simulation through every chain of the placed netlist;
+- the four-state reset simulation in Icarus.
+
+Each own check is also run on a broken input, which it must reject. The run closes
 with one line, `ci: N passed, M failed`.
 
 ## Sign-off and hand-off
 
-    make signoff      # flow to GDS, hold ECO, signoff run, scan shift, four-state, figures
-    make views        # GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC per mode and corner
-    make views-bad    # the LEF check on a copy with two north pins swapped
+    make signoff        # flow to GDS, hold ECO, signoff run and the own checks
+    make views          # GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC per mode and corner
+    make views-bad      # the LEF check on a copy with two north pins swapped
+    make views-sdc      # the stand-alone SDCs in plain OpenSTA against the committed ones
+    make views-sdc-bad  # the same comparison on a copy with input delays moved
 
-`make signoff` runs outside CI. In run r13 the flow took about 80 minutes to a routed
-block at four threads a stage (52 minutes of it in detailed routing), the ECO about
-75 minutes with its retries, and the sign-off command and own checks 15 minutes; it
-has not yet been timed whole from a clean checkout. Each flow stage is redone when the content of its inputs changes
+`make signoff` runs outside CI and rebuilds every result from the committed files.
+In run r14 it took 2 h 30 min from a clean checkout, 56 minutes of it in the flow's
+detailed routing. Each flow stage is redone when the content of its inputs changes
 (flow/stages.py), so a new checkout of the same commit reuses a build. The ECO
 (`make eco`) runs on the routed block, and its result is the layout that sign-off
 judges; `-D layout=base` judges the routed block before it.
+
+The project's own scripts stand beside sign-off for what the command does not
+measure: the scan shift and BIST simulations of the final netlist, the four-state
+reset simulation, the SLVT share, utilization, and clock insertion, skew and
+gated-branch offsets per clock at each corner (flow/figures.tcl), each with its
+bad-input run, and the stand-alone SDCs' slacks. Flat timing across a hierarchy does
+not apply, since the block is flat.
 
 ## Layout of the repository
 
