@@ -3,11 +3,11 @@ COLUMNAR-ISO design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and
 read only the requirements and the plan. They worked concrete cases through it and
-reported the faults they could show. The plan was then corrected, and the corrected
-plan was reviewed again. Each fault is listed below with its failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Tests
-are runs of the top-level testbench, named by their ``+test`` argument. A timing item
-is the sign-off slack check in the named modes, at both corners.
+reported the faults they could show. The plan was then corrected and reviewed again.
+Each fault is given with its failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Tests are runs of the top-level testbench,
+named by their ``+test`` argument. A timing item is the sign-off slack check in the
+named modes, at both corners.
 
 Review of the plan
 ------------------
@@ -149,7 +149,7 @@ Review of the plan
      - Fixed. The density unit keeps the median by insertion, one tile per cycle,
        so it stores each density one cycle after the region's last tile sum at 8,
        16 and 32 alike, and the last result is in cycle 407 at each value.
-     - ``+test=workload`` (latency 407 cycles at 16, the value built)
+     - ``+test=workload`` (latency 407 cycles at 32, the value built)
 
 Second review of the plan
 -------------------------
@@ -278,5 +278,5 @@ the design or the flow.
      - low
      - The BIST select leaves the run flop through a kept buffer
        (``iso_mode_buffer``), whose output pin the SDC names.
-     - bench, coverage and mutants; sign-off timing in mode bist; ``signoff run
-       --early`` in CI, which fails on a constraint that matches nothing
+     - bench, coverage and mutants, sign-off timing in mode bist, and ``signoff
+       run --early`` in CI, which fails on a constraint that matches nothing

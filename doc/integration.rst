@@ -3,13 +3,13 @@ COLUMNAR-ISO integration notes
 
 COLUMNAR-ISO is delivered as one flat hard block, ``columnar_iso``, of 216.00 x
 108.00 um in ASAP7, and the correlator carries six instances, one per barrel phi
-sector. The block runs at 1.0 GHz and contains 17 ``fakeregfile_64x64`` SRAMs, memory
-BIST and full scan. Its ports, word formats and registers are specified in
+sector. The block runs at 1.0 GHz and contains 17 ``fakeregfile_64x64`` SRAMs,
+memory BIST and full scan. Its ports, word formats and registers are specified in
 COLUMNAR-ISO interface, and its design, floorplan and clocking are explained in
 COLUMNAR-ISO design plan. These notes give what the chip must provide at the block's
 boundary and what it receives.
 
-The block is signed off in release 1.0 (run r14): setup is met in every mode at SS,
+The block is signed off in release 1.0 (run r14). Setup is met in every mode at SS,
 and hold at SS, TT and FF. The worst slacks of each mode are given in section
 "Views". Every figure in these notes comes from run r14 unless another run is named.
 
@@ -96,12 +96,14 @@ input at the block's pin, and an output budget is the time that the receiver nee
 after the block's pin. For example, at SS an object word must be at the pins by
 350 + 362.1 = 712.1 ps after the ``clk`` edge at the ``clk`` pin, and a result word
 is given to the chip 400 ps before the next clock at the registers, that is
-1,000 + 362.1 - 400 = 962.1 ps after the edge at the pin. Every minimum delay is
-zero, so an input must hold its value until the clock has reached the registers, the
-early insertion after the edge at the pin, and the block keeps its outputs stable
-until then as well. Each port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and
-loaded with 10 fF. The streams, ``rst_n`` and ``bist_start`` are registered at the
-pins, and every output comes straight from a flop.
+1,000 + 362.1 - 400 = 962.1 ps after the edge at the pin.
+
+Every minimum delay is zero, so an input must hold its value until the clock has
+reached the registers, the early insertion after the edge at the pin, and the block
+keeps its outputs stable until then as well. Each port is timed as driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. The streams, ``rst_n`` and
+``bist_start`` are registered at the pins, and every output comes straight from a
+flop.
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +268,8 @@ BIST
 The BIST tests all 17 SRAMs at once with ``clk`` at 1.0 GHz. A run takes 1,287
 cycles from the cycle in which ``bist_start`` is on the pin to the first cycle with
 ``bist_done`` high, within the specification's 2,000, both in the RTL bench and in
-the simulation of the final netlist (``make bist-sim``). The SRAM
-content after a run needs no clearing before functional use.
+the simulation of the final netlist (``make bist-sim``). The SRAM content after a
+run needs no clearing before functional use.
 
 From a tester, with the pins alone:
 
@@ -300,8 +302,8 @@ The block is supplied through its power grid on M8 and M9, which the LEF abstrac
 gives as supply pins. ``VDD`` and ``VSS`` each have 20 vertical straps on M9 and 10
 horizontal straps on M8. The specification's static IR-drop limit of 3% per rail is
 counted within the block, from feed points on its M9 straps at a 50 um pitch. The
-chip's drop down to those points comes on top, so the chip's grid must keep that part
-within the share of the limit left to the chip.
+chip's drop down to those points comes on top, so the chip's grid must keep that
+part within the share of the limit left to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +346,9 @@ swapped.
    * - ``columnar_iso.v``
      - Netlist with the scan chains stitched, without fill, decap and tap cells
    * - ``columnar_iso.lef``
-     - Abstract with the outline, the signal pins, ``VDD`` and ``VSS`` pins on M8 and
-       M9, and obstructions over the whole outline on M1 to M7. M8 and M9 are free between
-       the supply pins.
+     - Abstract with the outline, the signal pins, ``VDD`` and ``VSS`` pins on M8
+       and M9, and obstructions over the whole outline on M1 to M7. M8 and M9 are
+       free between the supply pins.
    * - ``columnar_iso_slow.lib``, ``columnar_iso_fast.lib``
      - Timing models at SS and FF, each written in a session of its own corner.
        Their header marks them as estimates.
@@ -360,7 +362,7 @@ The timing models are written from the functional constraints without their driv
 cell, which would otherwise be counted into every arc, so the chip's own driver is
 timed once, at the top. The BIST register map is part of COLUMNAR-ISO interface.
 
-The committed constraints place the port budgets with a helper of the sign-off
+The committed constraints place the port budgets with a script of the sign-off
 installation, which the chip does not have. Each stand-alone SDC is written instead
 by ``write_sdc`` after the committed one has been read on the final layout, with the
 insertion of its corner added to every input delay and taken from every output delay

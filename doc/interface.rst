@@ -1,9 +1,11 @@
 COLUMNAR-ISO interface
 ======================
 
-This document gives what is seen at the ports and registers of ``columnar_iso``.
-It is written to verify from, so every number that a testbench needs is here once.
-The design itself is explained in the plan (COLUMNAR-ISO design plan).
+``columnar_iso`` takes object words and vertex weights on two valid-only input
+streams and returns one result word per stored candidate on a third. Its registers
+are reached through an AXI4-Lite slave on ``axi_clk``, and it has pins for memory
+BIST and scan. This document gives what a testbench sees at these ports and
+registers. How the design produces it is explained in COLUMNAR-ISO design plan.
 
 Clocks and cycles
 -----------------
@@ -95,7 +97,7 @@ Ports
    * - ``bist_done``
      - out
      - clk
-     - BIST finished; ``bist_pass`` is valid while it is high
+     - BIST finished, with ``bist_pass`` valid while it is high
    * - ``bist_pass``
      - out
      - clk
@@ -107,7 +109,7 @@ Ports
    * - ``test_mode``
      - in
      - static
-     - Test mode: SRAMs bypassed, clock gates open under ``scan_en``
+     - Test mode, which bypasses the SRAMs and lets ``scan_en`` open the clock gates
    * - ``scan_in[15:0]``
      - in
      - shift clock
@@ -237,8 +239,8 @@ set) and then follows a fixed schedule counted from its cycle 0.
    * - Cycles
      - Port behaviour
    * - 0 to 255
-     - Object words of the event are taken: the first word and any valid word
-       without ``first``. Valid may be low in any of these cycles. A dropped
+     - The first word and any valid word without ``first`` are taken as object
+       words of the event. Valid may be low in any of these cycles. A dropped
        first word ends this window early (section "Dropped words and errors").
    * - 256 and later
      - A valid word without ``first`` is dropped and recorded as a dropped word.
@@ -304,12 +306,20 @@ The grid is cut into 64 tiles of 4 x 4 bins. Tile ``t`` covers eta
 
 A region is ``TILES_PER_REGION`` consecutive tiles (32 as built, so 2 regions).
 A candidate at eta ``e`` is in region ``e / (TILES_PER_REGION / 2)``. The
-region's density ``D`` is, by the ``DENSITY_MODE`` register:
+``DENSITY_MODE`` register selects how the region's density ``D`` is formed.
 
-- median (0): the tile sums sorted ascending, and the element at index
-  ``TILES_PER_REGION / 2 - 1``, the lower median;
-- mean (1): the sum of the region's tile sums shifted right by
-  ``log2(TILES_PER_REGION)``.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``DENSITY_MODE``
+     - ``D``
+   * - 0, median
+     - The element at index ``TILES_PER_REGION / 2 - 1`` of the region's tile sums
+       sorted ascending, which is the lower median
+   * - 1, mean
+     - The sum of the region's tile sums shifted right by
+       ``log2(TILES_PER_REGION)``
 
 Isolation
 ^^^^^^^^^
@@ -399,12 +409,12 @@ Each error sets its bit in ``ERROR_STATUS`` and adds one to its counter.
 BIST
 ----
 
-The BIST runs March C- with two data backgrounds on all 17 SRAMs at once and
-takes fewer than 2,000 cycles. It is started in either of two ways:
+The BIST runs March C- with two data backgrounds on all 17 SRAMs at once. It is
+started in either of two ways:
 
-- a write of 1 to ``BIST_CONTROL.START``, which gets SLVERR and has no effect when
-  the engine is not idle;
-- the ``bist_start`` pin, a level. A run starts at the first idle cycle in which
+- A write of 1 to ``BIST_CONTROL.START``. The write gets SLVERR and has no effect
+  when the engine is not idle.
+- The ``bist_start`` pin, a level. A run starts at the first idle cycle in which
   the pin is high, provided the pin has been seen low since the last run that it
   started. After ``rst_n`` the pin counts as having been seen low, so a pin held
   high through reset starts one run. Holding the pin high starts exactly one run.
@@ -456,7 +466,7 @@ Resets
        configuration registers are unaffected.
    * - ``rst_n`` released
      - Vertex words are taken from the first cycle with ``rst_n`` high. A first word
-       is accepted only from the 65th such cycle; an earlier one is dropped and
+       is accepted only from the 65th such cycle. An earlier one is dropped and
        recorded as ``EVENT_RESET``.
    * - ``axi_rst_n`` low
      - The AXI slave accepts nothing, an access in progress is abandoned, and the
@@ -474,8 +484,8 @@ AXI4-Lite registers
 -------------------
 
 The slave has a 12-bit byte address and 32-bit data. Addresses are word aligned
-(bits 1:0 are ignored). ``s_axi_wstrb`` is honoured per byte: a byte whose strobe is
-low is not written, and for a write-one-to-clear register it clears nothing.
+(bits 1:0 are ignored). ``s_axi_wstrb`` is honoured per byte. A byte whose strobe
+is low is not written, and for a write-one-to-clear register it clears nothing.
 Unmapped addresses answer SLVERR. Unused bits read as 0.
 
 .. list-table::
@@ -530,10 +540,11 @@ Unmapped addresses answer SLVERR. Unused bits read as 0.
      - clk
      - RW
      - 0
-     - [15:0] count of error bit b, saturating at 0xFFFF; a write with ``s_axi_wstrb[0]`` or ``s_axi_wstrb[1]`` set clears it, whatever its data
+     - [15:0] count of error bit b, saturating. A write with ``s_axi_wstrb[0]``
+       or ``s_axi_wstrb[1]`` set clears it, whatever its data
 
 A count saturates at 0xFFFF. An error in the same cycle as a write that clears
-its bit or counter is kept: the bit stays set and the count is 1.
+its bit or counter is kept. The bit stays set and the count is 1.
 
 BIST registers
 ^^^^^^^^^^^^^^
@@ -597,10 +608,11 @@ listed are ignored on a write.
      - 0
      - Set when the candidate SRAM failed a compare
 
-The table below gives the SRAM of each ``BIST_FAIL`` bit as it is placed (run r10),
-for locating a failure in the layout. Bank b holds the bins with eta mod 4 = b / 4 and phi mod 4 =
-b mod 4. The grid banks stand in two rows of eight, columns numbered 0 to 7 from west
-to east, and the candidate SRAM stands east of the north row. Each SRAM is
+The table below gives the SRAM of each ``BIST_FAIL`` bit as it is placed (run r14),
+for locating a failure in the layout. Bank b holds the bins with eta mod 4 = b / 4
+and phi mod 4 = b mod 4. The grid banks stand in two rows of eight, with columns
+numbered 0 to 7 from west to east, and the candidate SRAM stands east of the north
+row. Each SRAM is
 8.36 x 28.00 um, and the position is its lower-left corner in the block's
 coordinates.
 

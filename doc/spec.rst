@@ -158,14 +158,14 @@ for the cone pipeline of the last candidate. The specification allows 410 cycles
      - 398 to 406
      - 9
 
-The density wait follows from the density unit. The sum of tile 63 is in its register in cycle
-334, the density unit inserts it into the region's sorted list at the end of that
-cycle and stores the density at the end of cycle 335. Candidate 0 takes its region's
-density at the end of cycle 337, so one cycle is spare. A sorting network of 32
-inputs is at least 14 compare levels deep and could start only after the region's
-last tile, which would not fit. The density unit therefore keeps the smallest half
-of the region's tile sums in order as they arrive, one tile per cycle, and this takes
-the same cycles at 8, 16 and 32.
+The density wait comes from the density unit. The sum of tile 63 is in its register
+in cycle 334. The density unit inserts it into the region's sorted list at the end of
+that cycle and stores the density at the end of cycle 335. Candidate 0 takes its
+region's density at the end of cycle 337, which leaves one cycle spare. A sorting
+network of 32 inputs is at least 14 compare levels deep and could start only after
+the region's last tile, which would not fit. We therefore keep the smallest half of
+the region's tile sums in order as they arrive, one tile per cycle, which takes the
+same cycles at 8, 16 and 32.
 
 Pipeline stages
 ^^^^^^^^^^^^^^^
@@ -330,10 +330,10 @@ request is in cycle 396.
 Measured figures
 ^^^^^^^^^^^^^^^^
 
-The bench measured these figures in the sign-off function run, which ran
-``signoff run --only lock,design,bench,coverage,mutants``. The throughput and latency
-figures come from ``+test=workload``, which sends six events at the 450-cycle slot,
-and the BIST figure from ``+test=bist``.
+These figures were measured by the bench in the sign-off function run
+(``signoff run --only lock,design,bench,coverage,mutants``). The throughput and
+latency figures come from ``+test=workload``, which sends six events at the
+450-cycle slot, and the BIST figure comes from ``+test=bist``.
 
 .. list-table::
    :header-rows: 1
@@ -570,15 +570,15 @@ Read-modify-write hazard
 
 The deposit loop closes in one cycle, from the sum register through a 16-bit add and
 a 2:1 select back to the sum register. Each of the three sums of a word has its own
-loop. The write lands four edges after the read of the same object, so a later object to the same bin can read before the earlier write has
-landed, or on the very edge on which it lands. In the first case the SRAM returns
-the old word. In the second the SRAM sees a read and a write of one address on one
-edge, which the project's SRAM model reports as an error, and the read data is not
-defined.
+loop. The write lands four edges after the read of the same object, so a later
+object to the same bin can read before the earlier write has landed, or on the very
+edge on which it lands. In the first case the SRAM returns the old word. In the
+second the SRAM sees a read and a write of one address on one edge, which the
+project's SRAM model reports as an error, and the read data is not defined.
 
-The rule is the following. Each read is compared, by bank and address, with every
-write still in flight that lands on or after the read's edge, the one landing on the
-same edge included. On a match the SRAM read of that bank is held off and the newest
+To avoid both, each read is compared, by bank and address, with every write still
+in flight that lands on or after the read's edge, the one landing on the same edge
+included. On a match the SRAM read of that bank is held off and the newest
 matching write is used instead of the SRAM word. When that write belongs to the
 object directly ahead, its value is still in the sum register and the loop's select
 takes it. An older write is taken from a holding register, which keeps each sum
@@ -605,8 +605,7 @@ The tile sums arrive in tile order, which is eta-major, so a region of
 TILES_PER_REGION consecutive tiles is a band of eta. The density unit keeps the
 smallest half of the current region's tile sums in order as they arrive, together
 with their running sum, takes the lower median or the mean when the region is
-complete, and holds one density register per region for
-the isolation.
+complete, and holds one density register per region for the isolation.
 
 .. list-table::
    :header-rows: 1
@@ -667,13 +666,13 @@ The configuration registers (density mode, thresholds and area table) live on
 registers in cycle 1, but only while ``axi_rst_n`` is high, so a write in mid-event
 only affects later events. The core works from this copy for the whole event.
 
-Registers that the core writes or acts on, the error status, the error counters and
-the BIST control and status, live on ``clk``, so that no one-cycle event of the clk
-domain has to be caught by ``axi_clk``. The AXI slave reaches them by a request that
-the core acknowledges. Both are levels held until the other side has seen them, and
-because the two clocks share edges, each path of this handshake is timed as an
-ordinary synchronous path. There are no synchronizers and no timing exceptions
-between the domains.
+The registers that the core writes or acts on (error status, error counters, BIST
+control and status) live on ``clk``, so that no one-cycle event of the clk domain has
+to be caught by ``axi_clk``. The AXI slave reaches them by a request that the core
+acknowledges. The request and the acknowledge are levels held until the other side
+has seen them, and because the two clocks share edges, each path of this handshake
+is timed as an ordinary synchronous path. There are no synchronizers and no timing
+exceptions between the domains.
 
 Resets
 ------
@@ -711,20 +710,20 @@ with a background of zeros and once with the checkerboard 0x5555_5555_5555_5555,
 a run issues 1,280 operations. A start from the pin adds one cycle for the pin
 register and one for the start. After the last operation is issued, five edges carry
 its read through the collar register, the SRAM, the compare register and the fail
-bit into pass and done. That gives the 1,287 cycles measured by the bench, against
-the bound of 2,000 in the specification.
+bit into pass and done. That gives the 1,287 cycles of section "Measured figures".
+
+A run starts only when the engine is idle, from a register write or at the first
+idle cycle in which the ``bist_start`` level is high. When a first word and a start
+meet in one idle cycle, the first word wins. The pin starts one run per assertion.
+While the BIST runs, the collars give it the SRAM ports, first words are dropped,
+``res_valid`` stays low and vertex words go on into the weight table.
 
 The fail bits are cleared when a run starts, and a failing compare sets that SRAM's
 sticky fail bit at once, so the bits fill in during the run. ``bist_pass`` and done
-stay low until the end of the run, and ``bist_pass`` then rises when no bit is set. A run
-starts only when the engine is idle, from a register write or at the first idle
-cycle in which the ``bist_start`` level is high. When a first word and a start meet
-in one idle cycle, the first word wins. The pin starts one run per assertion, and
-done and pass then hold until the next run or ``rst_n``. While the BIST runs the
-collars give it the SRAM ports, first words are dropped, ``res_valid`` stays low
-and vertex words go on into the weight table. No clearing is needed afterwards,
-because the occupancy map masks the grid and the candidate SRAM is written before it
-is read.
+stay low until the end of the run, and ``bist_pass`` then rises when no bit is set.
+Done and pass then hold until the next run or ``rst_n``. No clearing is needed
+afterwards, because the occupancy map masks the grid and the candidate SRAM is
+written before it is read.
 
 Scan
 ^^^^
@@ -738,8 +737,8 @@ generator must know each chain's inversion. A chain that passes from one clock t
 the other gets a lockup latch. Inside a chain the flops are grouped by the clock gate
 whose branch clocks them, so that a chain steps between two branches only where its
 strip of the core holds both, and each step that remains is a hold path across the
-difference between the branches (section "Clock tree"). The scan ports exist in the RTL from the start, with
-``scan_out`` tied low until the chains are stitched.
+difference between the branches (section "Clock tree"). The scan ports exist in the
+RTL from the start, with ``scan_out`` tied low until the chains are stitched.
 
 In test mode each collar bypasses its SRAM. It holds the SRAM's read and write
 enables low and replaces the read data with the collar's registered write data, so
@@ -848,11 +847,11 @@ So the core is near 220 x 110 um. The die adds a small margin for the pins.
 
 The first estimate of 50,000 cells did not hold. With TILES_PER_REGION at its
 largest, 32, synthesis gives about 42,000 cells with about 8,200 flops, so the
-planned size is about 42,000 cells, and the specification's cell ceiling of 84,000 is
-twice that. No logic is added to reach a size. At RTL freeze the first synthesis at
-46% gave the outline that is now fixed: a die of 216.00 x 108.00 um (23,328 um2),
-with a core of 211.68 x 103.68 um. flow/floorplan.tcl sets it, and the floorplan
-check in CI holds the placed design to it.
+planned size is about 42,000 cells, and the specification's cell ceiling of 84,000
+is twice that. No logic is added to reach a size. At RTL freeze the first synthesis
+at 46% gave the outline that is now fixed, a die of 216.00 x 108.00 um (23,328 um2)
+with a core of 211.68 x 103.68 um. The outline is set by flow/floorplan.tcl, and the
+floorplan check in CI holds the placed design to it.
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -888,7 +887,7 @@ meets this with 15 um pin channels, abutted backs and a 20 um tree band.
    * - Cluster, two rows and the tree band
      - 126.88 x 76 um
 
-The candidate SRAM sits east of the cluster at the height of the tree band, between
+The candidate SRAM sits east of the cluster, level with its north row, between
 the object input and the cone address logic, upright with its pins facing the
 cluster and at least 15 um from the nearest bank. The placement, halos and pin
 channels are written as scripts that find the SRAMs by query.
@@ -901,7 +900,7 @@ result, vertex and object, each LSB first. The result pins sit above the output
 stage and the object pins above the input stage. The west edge carries AXI4-Lite,
 the clocks and resets, and the scan and BIST pins, with the clock pins near the
 middle of the edge. North pins are on M5 and west pins on M4. The exact order is
-given in COLUMNAR-ISO integration notes, section "North pin order".
+given in COLUMNAR-ISO integration notes, section "Pins".
 
 Power grid
 ----------
@@ -914,8 +913,8 @@ supply at points on its M9 straps on a 50 um pitch, as bumps would. The VDD site
 form a 50 um lattice centred on the die and the VSS sites the same lattice moved by
 25 um in both directions, which gives 15 VDD and 8 VSS feed points, each moved onto
 the nearest strap of its own net (flow/power_sources.tcl writes them into the
-sign-off configuration). The grid is sized for 2.5%
-static drop at those points, which keeps margin on the specification's limit of 3%.
+sign-off configuration). The grid is sized for 2.5% static drop at those points,
+which keeps margin on the specification's limit of 3%.
 The analysis counts each SRAM as 1.5 mW (estimate, abstract model) and the logic at
 the activity of the sustained workload run.
 
@@ -969,14 +968,14 @@ tree against the register tree by a delay buffer at the register tree's root. Th
 tree uses BUFx12f and BUFx16f under a BUFx24 root, because BUFx24 at every level
 took 40 to 48 ps a stage at SS.
 
-The SRAMs are kept off the tree builder's macro tree, which clocked them about 150 ps
+We keep the SRAMs off the tree builder's macro tree, which clocked them about 150 ps
 ahead of their collars. Each SRAM instead gets a BUFx24 beside its clock pins, fed
 from the register tree five levels above the leaf of its collar, so that it sees its
 clock about 100 ps ahead of the collar registers. Its inputs need 50 ps of hold at
 every corner, which the short collar-to-SRAM paths cannot give otherwise. These
-seventeen taps load the register tree's trunk after the tree builder has balanced it,
-which left every gated branch early, by up to 43 ps at SS in run r10's estimate. The
-clock tree stage therefore measures each gated branch against the free tree on
+seventeen taps load the register tree's trunk after the tree builder has balanced
+it, which left every gated branch early, by up to 43 ps at SS in run r10's estimate.
+The clock tree stage therefore measures each gated branch against the free tree on
 placement parasitics and puts delay buffers (BUFx2, about 12 ps each at SS) ahead
 of each clock gate whose branch is more than 6 ps early. In run r12 this took 37
 buffers and left every branch between 0.5 ps early and 10.6 ps late.
