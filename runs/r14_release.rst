@@ -119,4 +119,5 @@ runs/placement.png and runs/layout.png, which r13's layout gave.
 
 Not done: the clock tree still misses its insertion and gated-offset targets, and 61
 clock nets get new wires in the ECO (both listed in the README). CI was last run
-from a clean clone at commit 1504b5f (9 passed, 22 minutes).
+from a clean clone at commit 1504b5f (9 passed, 22 minutes) and at 6222c17, which
+holds this record (9 passed, 21 minutes).

@@ -90,8 +90,12 @@ Open items, none of which fails a limit:
 - One mutant survives: the `!bist_running` gate on `res_valid` stuck at 1. BIST
   starts only once the engine is idle, so no result is pending when it runs, and we
   know no input that tells the mutant apart. It is listed, not removed.
-- CI takes about 22 minutes (run at commit 1504b5f), against an aim of 20, since the
-  planned test-control trees add about 4 minutes to global placement.
+- CI takes about 21 minutes (dry run from a clean clone at commit 6222c17), against
+  an aim of 20, since the planned test-control trees add about 4 minutes to global
+  placement.
+- The flow scripts were not given a style pass after the release run, because any
+  edit to a stage's script, comments included, makes the next build redo that stage
+  and every later one.
 
 ## RTL freeze
 
