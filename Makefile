@@ -137,9 +137,9 @@ figures-bad:
 	grep -q '^FAIL	clock_match' build/figures/bad.txt
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, and an SDC of
-# each mode at each corner that reads without the sign-off installation's script. The timing models are
-# written from the functional SDC without its driving cell, which would otherwise be
-# counted into every arc. A session log with any warning beyond the kit's Liberty notes
+# each mode at each corner that reads without the sign-off installation's script. The
+# timing models are written from the functional SDC without its driving cell, which
+# would otherwise be counted into every arc. A session log with any warning beyond the kit's Liberty notes
 # (STA-1212) stops the target, since a constraint that matches nothing is only a warning.
 VIEWS = build/views
 VIEWS_WORK = build/views_work
