@@ -8,15 +8,17 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 
 include flow/flow.mk
 include tests/checks.mk
+include eco/neutral_thresholds/eco.mk
 
 .PHONY: views-sdc views-sdc-bad
-.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views views-bad eco layout-image
+.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views views-write views-bad eco layout-image
 
 # Test command of the project, run by continuous integration.
 ci:
 	@rm -f build/ci/results.txt
 	@mkdir -p build/ci
 	-@$(MAKE) --no-print-directory function && echo "pass function" >> build/ci/results.txt || echo "fail function" >> build/ci/results.txt
+	-@$(MAKE) --no-print-directory nt-function && echo "pass function_1_1" >> build/ci/results.txt || echo "fail function_1_1" >> build/ci/results.txt
 	-@$(MAKE) --no-print-directory flow-ci && echo "pass flow" >> build/ci/results.txt || echo "fail flow" >> build/ci/results.txt
 	-@$(MAKE) --no-print-directory early && echo "pass early" >> build/ci/results.txt || echo "fail early" >> build/ci/results.txt
 	-@$(MAKE) --no-print-directory floorplan-check && echo "pass floorplan" >> build/ci/results.txt || echo "fail floorplan" >> build/ci/results.txt
@@ -144,13 +146,18 @@ figures-bad:
 VIEWS = build/views
 VIEWS_WORK = build/views_work
 VIEWS_MODES = func scan_shift bist
-VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(FINAL) VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS)
+VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(FINAL) VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS)
 
 views: eco
+	@$(MAKE) --no-print-directory views-write
+
+# The views of any final layout: VIEWS_RESULTS holds its GDS and SPEF.
+VIEWS_RESULTS = $(ECO_RESULTS)
+views-write:
 	@rm -rf $(VIEWS) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS)/constraints $(VIEWS_WORK)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/columnar_iso.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/columnar_iso.spef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/columnar_iso.gds
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/columnar_iso.spef
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_WORK)/model.sdc
 	for corner in lef slow fast; do \
 		$(VIEWS_SESSION) VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_CORNER=$$corner \
