@@ -733,6 +733,17 @@ foreach filler $fillers {
   $inst setPlacementStatus PLACED
   incr restored
 }
+
+# The sites that the patch freed are filled under a prefix of their own, so that the
+# route step's fill finds nothing left to fill and no name is taken twice. Rows carry
+# the Vt of their cells, so each flavour needs its own fill.
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement -prefix eco_nt_fill_ $fill_cells
 global_connect
 puts "eco: $restored fillers restored, [llength $displaced] displaced by new cells"
 set handle [open $results/displaced_fillers.txt w]
@@ -763,8 +774,12 @@ check_slack "before routing"
 
 # Patch size
 set added_cells 0
+set added_fill 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  if {[dict exists $before [$inst getName]]} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr added_fill
+  } else {
     incr added_cells
   }
 }
@@ -787,13 +802,13 @@ set handle [open $results/resized_cells.txt w]
 puts $handle [join $resized \n]
 close $handle
 puts "eco: patch size: $added_cells cells added, [llength $removed] removed, [llength $resized] start cells resized,\
-  $moved_cells start cells moved"
+  $moved_cells start cells moved, $added_fill fill cells added"
 
 # Nets whose pins changed, or whose cells moved, lose their wires and are routed again.
 set dirty [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -821,7 +836,7 @@ set bin 8000
 set cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
