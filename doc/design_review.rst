@@ -280,3 +280,69 @@ the design or the flow.
        (``iso_mode_buffer``), whose output pin the SDC names.
      - bench, coverage and mutants, sign-off timing in mode bist, and ``signoff
        run --early`` in CI, which fails on a constraint that matches nothing
+
+Review of release 1.1
+---------------------
+
+The plan's section for release 1.1, separate thresholds for neutral candidates made
+as an ECO on the 1.0 layout, was reviewed by one reviewer who had no part in it and
+read only the requirements, the plan and the 1.0 specification and interface. The
+reviewer found no fault in the function itself. The faults were in the ECO's
+mechanics and budget. The ECO and its sign-off are run r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - New flops took the clock of their neighbours. A copy flop placed among the
+       axi_clk register flops loaded every 2 ns, so a write answered at cycle 100
+       changed the running event, and a selection flop on the copy's gated branch
+       gave every candidate of an event one pair.
+     - high
+     - Fixed. Each new flop takes the clock that the patched netlist gives it, from
+       the nearest leaf of that clock: axi_clk for the register, the copy's clock
+       gate for the copy, and the free clk tree for the selection, the charged
+       pipeline and bit 50.
+     - ``+test=neutral`` (mid-event write of 0x1008 answered near cycle 100, an
+       ``axi_rst_n`` pulse in mid-event, accesses in the first cycle after each
+       reset), the patch proof and sign-off equiv, which compare each flop's clock,
+       and the clock net of every new flop in run r15's record
+   * - R2
+     - Copying the whole fan-in cones of the 96 q+8 threshold-row flops and of the
+       read multiplexer would have cost several times the budget.
+     - medium
+     - Fixed. Nets are matched by function between the two synthesis netlists, the
+       rows keep their cells and only have their inputs moved to the selection
+       flops, and only new logic is taken from the new netlist.
+     - the ECO's own goals in ``signoff/columnar_iso_neutral_thresholds.toml``
+       (cells added at most 500, no start cell moved), run r15
+   * - R3
+     - The 1.0 layout is filled, so no new cell could be legalized, the fillers
+       would count as removed cells, and unchanged M1 and M2 wires over new cells
+       would short to them or stop the router.
+     - medium
+     - Fixed. Fillers are removed for the legalization and put back, under their own
+       names, wherever no new cell landed. Nets whose M1 or M2 wires cross a new cell
+       and nets beside a pin without access are routed again with the changed nets.
+     - run r15 (detailed route with no violation, sign-off routing, drc and the
+       ``[frozen]`` check)
+   * - --
+     - Lesser points: the 32 west flops in one chain would give 547 flops against
+       514; an event copied between two threshold writes runs on one new and one old
+       pair; 1.0 software that writes only ``THRESHOLDS`` gets 0x2040 for neutral
+       candidates; ``ID`` must tell the releases apart; the bit-50 flop must sit
+       with the other result flops.
+     - low
+     - New flops join chains of their own clock between two flops of that clock,
+       at most ten a chain. The integration notes state the mixing and the 1.0
+       default. ``ID`` reads 0xC150_0002. The bit-50 flop is clocked from the free
+       clk tree and placed by its cone beside the result flops.
+     - chain lengths in run r15 and ``make nt-scan-sim``, section "Release 1.1" of
+       the integration notes, ``+test=neutral`` and ``+test=axi`` (``ID``), and the
+       sign-off clocks check of port registers in run r15

@@ -12,6 +12,8 @@ boundary and what it receives.
 The block is signed off in release 1.0 (run r14). Setup is met in every mode at SS,
 and hold at SS, TT and FF. The worst slacks of each mode are given in section
 "Views". Every figure in these notes comes from run r14 unless another run is named.
+Release 1.1 is a functional change made as an ECO on that layout, and section
+"Release 1.1" gives what it changes for software and for the chip.
 
 Clocks
 ------
@@ -414,3 +416,53 @@ a copy whose input delays were moved by 20 ps.
      - +7.8
      - +305.7 / +8.1
      - +234.4 / +41.7
+
+Release 1.1
+-----------
+
+Release 1.1 gives neutral candidates a threshold pair of their own. The register map,
+the result word and the copy rules of both releases are specified in COLUMNAR-ISO
+interface.
+
+Software
+^^^^^^^^
+
+Software tells the releases apart by ``ID`` (0x000), which is 0xC150_0002 in
+release 1.1 and 0xC150_0001 in release 1.0. The new register
+``NEUTRAL_THRESHOLDS`` (0x00C) holds the loose and tight fractions of neutral
+candidates, and ``THRESHOLDS`` (0x008) then applies to charged candidates only. Both
+reset to 0x0000_2040, which is loose 0.5 and tight 0.25. In release 1.0 the address
+0x00C answers SLVERR.
+
+Software written for release 1.0 writes only ``THRESHOLDS``, so under release 1.1
+its neutral candidates are cut at the reset fractions of 0x2040, whatever it wrote
+into ``THRESHOLDS``.
+To keep the cuts of release 1.0, software writes the same value into both registers.
+Every result word then equals that of release 1.0 except bit 50.
+
+Each register is copied as it stands at the start of an event. An event that starts
+between a write of ``THRESHOLDS`` and a write of ``NEUTRAL_THRESHOLDS`` therefore
+runs on the new pair of one kind and the old pair of the other. Where such an event
+must be avoided, both registers are written while no events are sent, for example
+before the first event after reset.
+
+Chip top
+^^^^^^^^
+
+Nothing changes at the ports, pins, clocks, SRAMs or outline, and the clock
+requirements, port budgets and pin positions above hold for both releases. Bit 50 of
+``res_data`` now carries the candidate's charged flag and toggles, so a consumer of
+the result stream must not assume that bits 63:50 are zero. Bits 63:51 stay zero.
+The output flop of bit 50 sits with the other result flops at the north pins, and it
+has the same 400 ps output budget.
+
+The 52 new flops join the scan chains, each between two flops of its own clock, so no
+chain gains a lockup latch and chains 0 and 1 still hold every axi_clk flop. The chain
+lengths in section "Test" are those of release 1.0. In release 1.1 a chain gains up to
+ten flops, and the pattern generator takes the order and inversion of each chain from
+the netlist of release 1.1 (scan_chains.txt of the ECO).
+
+The views are renewed from the layout of release 1.1, and the chip takes the whole
+set anew. The slacks, insertion delays, power and IR-drop figures in these notes are
+those of release 1.0. The views and figures of release 1.1 are in the README, section
+"Release 1.1".

@@ -7,6 +7,12 @@ are reached through an AXI4-Lite slave on ``axi_clk``, and it has pins for memor
 BIST and scan. This document gives what a testbench sees at these ports and
 registers. How the design produces it is explained in COLUMNAR-ISO design plan.
 
+The document covers releases 1.0 and 1.1. Release 1.1 adds the register
+``NEUTRAL_THRESHOLDS``, which holds a separate threshold pair for neutral candidates,
+changes the value of ``ID``, and reports the candidate's charged flag in bit 50 of the
+result word. The ports, the schedule and all other behaviour are the same in both
+releases, and each row or paragraph that differs names the release.
+
 Clocks and cycles
 -----------------
 
@@ -222,7 +228,11 @@ Result word
    * - 49
      - ``tight``
      - Passes the tight threshold
-   * - 63:50
+   * - 50
+     - ``charged``
+     - In release 1.1 the ``charged`` bit of the candidate's object word. Zero in
+       release 1.0
+   * - 63:51
      - zero
      -
 
@@ -346,18 +356,33 @@ number of cone bins inside the sector, 3 to 12.
      - ``(D * AREA[e] * count) >> 10``
    * - ``iso``
      - ``min(0xFFFF, charged part + max(0, neutral part - correction))``
+   * - ``LOOSE``, ``TIGHT``
+     - The copied ``THRESHOLDS`` fields for a charged candidate. For a neutral
+       candidate, the copied ``NEUTRAL_THRESHOLDS`` fields in release 1.1 and the
+       copied ``THRESHOLDS`` fields in release 1.0
    * - ``loose``
      - ``128 * iso <= LOOSE * pt``
    * - ``tight``
      - ``128 * iso <= TIGHT * pt``
 
-Configuration (``DENSITY_MODE``, ``LOOSE``, ``TIGHT`` and the area table) is
-copied from the AXI registers at each accepted first word. The copy takes the
-registers as they stand in cycle 1 of the event, so a write whose response comes
-before cycle 0 is always used and a write after cycle 1 only affects later events.
+Configuration (``DENSITY_MODE``, ``THRESHOLDS``, the area table, and in release 1.1
+``NEUTRAL_THRESHOLDS``) is copied from the AXI registers at each accepted first
+word. The copy takes the registers as they stand in cycle 1 of the event, so a write
+whose response comes before cycle 0 is always used and a write after cycle 1 only
+affects later events.
 An event keeps the previous copy instead when ``axi_rst_n`` was low in the axi_clk
 cycle before the one that holds its cycle 1. The copy is reset by ``rst_n`` to the
 registers' reset values.
+
+Each register is copied as it stands, and the slave serves one write at a time
+(section "Transfers"). When ``THRESHOLDS`` and ``NEUTRAL_THRESHOLDS`` are written one
+after the other, an event whose cycle 1 falls between the two writes therefore runs
+on the new value of the register written first and the old value of the other. Both
+new pairs are used together from the first event for which both writes come before
+its copy.
+
+When the two copied pairs are equal, a result word of release 1.1 equals the result
+word of release 1.0 for the same input in every bit except bit 50.
 
 Dropped words and errors
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -502,8 +527,8 @@ Unmapped addresses answer SLVERR. Unused bits read as 0.
      - ``ID``
      - axi_clk
      - RO
-     - 0xC150_0001
-     - Block identifier
+     - 0xC150_0001 in release 1.0, 0xC150_0002 in release 1.1
+     - Block identifier, which tells the releases apart
    * - 0x004
      - ``DENSITY_MODE``
      - axi_clk
@@ -515,7 +540,15 @@ Unmapped addresses answer SLVERR. Unused bits read as 0.
      - axi_clk
      - RW
      - 0x0000_2040
-     - [7:0] ``LOOSE``, [15:8] ``TIGHT``, in units of 1/128
+     - [7:0] ``LOOSE``, [15:8] ``TIGHT``, in units of 1/128. In release 1.1 they
+       apply to charged candidates only
+   * - 0x00C
+     - ``NEUTRAL_THRESHOLDS``
+     - axi_clk
+     - RW
+     - 0x0000_2040
+     - Release 1.1 only. [7:0] ``LOOSE``, [15:8] ``TIGHT`` of neutral candidates,
+       in units of 1/128. In release 1.0 the address is unmapped and answers SLVERR
    * - 0x010 + 4n
      - ``AREA0`` to ``AREA7``
      - axi_clk

@@ -14,7 +14,8 @@ about 42,000 cells (section "Outline").
 The ports, word formats, registers and the schedule seen at the ports are fixed in
 COLUMNAR-ISO interface. This plan explains how the design produces them, and how it
 is laid out, clocked, powered and tested. The integration notes for the chip team
-are in COLUMNAR-ISO integration notes.
+are in COLUMNAR-ISO integration notes. The plan describes release 1.0, and section
+"Release 1.1" gives the functional change that release 1.1 makes to it.
 
 Units
 -----
@@ -59,7 +60,8 @@ next to their pins.
        by register
    * - Isolation
      - Removes the candidate's own part, subtracts the pileup correction, clamps
-       and compares with two thresholds
+       and compares with two thresholds, which in release 1.1 are those of the
+       candidate's kind
    * - Output stage
      - Result word and valid, registered at the pins
    * - AXI slave
@@ -311,8 +313,9 @@ A later deposit to the same bin takes the earlier sum by its distance d in cycle
      - P and N, correction sum and carry
    * - q + 7
      - Own part removed and each part clamped at zero, correction added and
-       shifted right by 10
-     - Charged and neutral parts, correction
+       shifted right by 10. In release 1.1 the threshold pair selected by the
+       charged flag
+     - Charged and neutral parts, correction. In release 1.1 the selected pair
    * - q + 8
      - Correction subtracted from the neutral part and clamped at zero, LOOSE
        times pT and TIGHT times pT reduced to sum and carry
@@ -321,11 +324,12 @@ A later deposit to the same bin takes the earlier sum by its distance d in cycle
      - Parts added and saturated to 16 bits, threshold sums added
      - Isolation, both threshold limits
    * - q + 10
-     - 128 times the isolation compared with both limits, result word
+     - 128 times the isolation compared with both limits, result word (with the
+       charged flag in release 1.1)
      - Output register
 
-Result k is therefore on the port in cycle q + 11 = 344 + k, and the last grid read
-request is in cycle 396.
+Result k is therefore on the port in cycle q + 11 = 344 + k in both releases, and
+the last grid read request is in cycle 396.
 
 Measured figures
 ^^^^^^^^^^^^^^^^
@@ -656,15 +660,17 @@ which is a tile sum, so 4 per bin. Its cone holds P = 80 and N = 260, which incl
 the candidate's 200. The neutral part is 60, the correction is (64 * 64 * 12) >> 10
 = 48, and the isolation is 80 + 12 = 92. The candidate passes the loose threshold
 (128 * 92 = 11,776 is at most 64 * 200 = 12,800) and fails the tight one (at most
-6,400).
+6,400). In release 1.1 this neutral candidate takes its pair from
+``NEUTRAL_THRESHOLDS``, whose reset value is the same, so it gives the same flags.
 
 Configuration and registers
 ---------------------------
 
-The configuration registers (density mode, thresholds and area table) live on
-``axi_clk``. At each accepted first word the core copies them into a set of
-registers in cycle 1, but only while ``axi_rst_n`` is high, so a write in mid-event
-only affects later events. The core works from this copy for the whole event.
+The configuration registers (density mode, thresholds and area table, and in release
+1.1 the neutral thresholds) live on ``axi_clk``. At each accepted first word the core
+copies them into a set of registers in cycle 1, but only while ``axi_rst_n`` is
+high, so a write in mid-event only affects later events. The core works from this
+copy for the whole event.
 
 The registers that the core writes or acts on (error status, error counters, BIST
 control and status) live on ``clk``, so that no one-cycle event of the clk domain has
@@ -1008,6 +1014,77 @@ sign-off times the block, so a scripted ECO on the routed database
 
 The same stage renames the nets behind the axi_clk delay buffers, whose names equal
 the buffers' own and cannot stand in a Verilog netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 gives neutral candidates a threshold pair of their own, because electron
+and photon isolation are cut at different fractions of pT. It is made as an ECO on
+the signed-off 1.0 layout and changes no port, pin, SRAM, clock or the outline.
+The ECO adds about 50 flops and 150 to 250 cells, under 1% of the block, and the
+sizes, counts and run figures elsewhere in this plan are those of release 1.0.
+
+.. list-table:: Registers that differ by release
+   :header-rows: 1
+   :widths: 10 22 26 42
+
+   * - Address
+     - Register
+     - Release 1.0
+     - Release 1.1
+   * - 0x000
+     - ``ID``
+     - Reads 0xC150_0001
+     - Reads 0xC150_0002
+   * - 0x008
+     - ``THRESHOLDS``
+     - Pair of every candidate
+     - Pair of charged candidates
+   * - 0x00C
+     - ``NEUTRAL_THRESHOLDS``
+     - Unmapped, answers SLVERR
+     - RW on ``axi_clk``, reset 0x0000_2040, [7:0] ``LOOSE`` and [15:8]
+       ``TIGHT`` of neutral candidates in units of 1/128, written per byte as
+       ``THRESHOLDS``
+
+.. list-table:: Result word bits that differ by release
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Bits
+     - Release 1.0
+     - Release 1.1
+   * - 50
+     - Zero
+     - ``charged``, the candidate's charged flag
+   * - 63:51
+     - Zero
+     - Zero
+
+The full register map and result word are in COLUMNAR-ISO interface, sections
+"AXI4-Lite registers" and "Result word".
+
+``NEUTRAL_THRESHOLDS`` sits in the AXI slave beside ``THRESHOLDS``, and its copy
+sits with the rest of the configuration copy behind the same clock gate. It is
+copied at each accepted first word, in the same cycle as the other registers and
+only while ``axi_rst_n`` is high. ``axi_rst_n`` asserted alone sets the register to
+its reset value and keeps the copy, and ``rst_n`` asserted alone resets the copy to
+0x2040 and keeps the register. Each register is copied as it stands, and nothing
+holds the copy back while only one of the two threshold registers has been written.
+An event whose copy falls between a write of ``THRESHOLDS`` and a write of
+``NEUTRAL_THRESHOLDS`` therefore runs on one new and one old pair.
+
+The isolation selects the pair by the candidate's charged flag in stage q + 7 and
+registers it at the end of that stage, beside the pT that the threshold rows take.
+The threshold rows of stage q + 8 are unchanged and take the selected pair in place
+of the copied ``THRESHOLDS``. The pair reaches them from a register, as the copy
+did in release 1.0, so the rows see the same kind of path and no stage is added. The
+charged flag, which release 1.0 carried only to stage q + 7, is carried on to the
+output register for bit 50. Its output flop sits with the other result flops at the
+north pins, on their clock.
+
+The schedule is unchanged, so result k stays on the port in cycle 344 + k and the
+cycle counts of section "Measured figures" are the same in both releases.
 
 Estimates
 ---------

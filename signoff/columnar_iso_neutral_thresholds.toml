@@ -85,12 +85,14 @@ what = "unread_input"
 names = ["obj_data[35]", "obj_data[36]", "obj_data[37]", "obj_data[38]", "obj_data[39]", "obj_data[40]", "obj_data[41]", "obj_data[42]", "obj_data[43]", "obj_data[44]", "obj_data[45]", "obj_data[46]", "obj_data[47]", "obj_data[48]", "obj_data[49]", "obj_data[50]", "obj_data[51]", "obj_data[52]", "obj_data[53]", "obj_data[54]", "obj_data[55]", "obj_data[56]", "obj_data[57]", "obj_data[58]", "obj_data[59]", "obj_data[60]", "obj_data[61]", "obj_data[62]", "vtx_data[9]", "vtx_data[10]", "vtx_data[11]", "vtx_data[12]", "vtx_data[13]", "vtx_data[14]", "vtx_data[15]", "vtx_data[22]", "vtx_data[23]", "vtx_data[24]", "vtx_data[25]", "vtx_data[26]", "vtx_data[27]", "vtx_data[28]", "vtx_data[29]", "vtx_data[30]", "vtx_data[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "reserved bits of the object word (62:35) and vertex word (15:9, 31:22), and the byte offset of the word-aligned AXI addresses, which the interface ignores"
 
-# Against the signed-off 1.0 layout
+# Against the signed-off 1.0 layout. The except list holds the new flops and, as the ECO
+# lists them, the removed gates and the fillers that new cells displaced. It is written
+# by eco/neutral_thresholds/frozen_except.py (make nt-frozen-list).
 [frozen]
 start = "build/flow/results/asap7/columnar_iso/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
-reason = "FROZEN_REASON"
+reason = "the patch removes the gates that the new logic leaves driving nothing and the fillers on the sites that new cells take, and adds the new flops to the clock tree, each on the leaf of its own clock"
 
 # The ECO's own targets
 [[goal]]

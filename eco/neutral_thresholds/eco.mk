@@ -168,3 +168,8 @@ nt-views: nt-eco
 	$(MAKE) --no-print-directory views-bad $(NT_VIEWS)
 	$(MAKE) --no-print-directory views-sdc $(NT_VIEWS)
 	$(MAKE) --no-print-directory views-sdc-bad $(NT_VIEWS)
+
+# The [frozen] except list of the sign-off configuration, from the ECO's own lists
+.PHONY: nt-frozen-list
+nt-frozen-list: nt-eco
+	python3 $(NT_DIR)/frozen_except.py $(NT_CONFIG) $(NT_RESULTS)
