@@ -1021,8 +1021,10 @@ Release 1.1
 Release 1.1 gives neutral candidates a threshold pair of their own, because electron
 and photon isolation are cut at different fractions of pT. It is made as an ECO on
 the signed-off 1.0 layout and changes no port, pin, SRAM, clock or the outline.
-The ECO adds about 50 flops and 150 to 250 cells, under 1% of the block, and the
-sizes, counts and run figures elsewhere in this plan are those of release 1.0.
+The plan's estimate was about 50 flops and 150 to 250 cells. The patch has 52 flops
+and 406 cells in all, under 1% of the block, because the read multiplexer of the AXI
+slave is taken whole from the new netlist (run r15). The sizes, counts and run figures
+elsewhere in this plan are those of release 1.0.
 
 .. list-table:: Registers that differ by release
    :header-rows: 1

@@ -743,7 +743,20 @@ foreach flavour {L R SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+# The placer keeps the site map of its last run, which holds no filler, so it is run
+# once more with every cell locked before the fill, or the fill lands on the fillers
+# put back.
+set statuses {}
+foreach inst [$block getInsts] {
+  lappend statuses $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
 filler_placement -prefix eco_nt_fill_ $fill_cells
+check_placement
 global_connect
 puts "eco: $restored fillers restored, [llength $displaced] displaced by new cells"
 set handle [open $results/displaced_fillers.txt w]

@@ -92,10 +92,51 @@ Open items, none of which fails a limit:
   know no input that tells the mutant apart. It is listed, not removed.
 - CI takes about 21 minutes (dry run from a clean clone at commit 6222c17), against
   an aim of 20, since the planned test-control trees add about 4 minutes to global
-  placement.
+  placement. A dry run at commit d0806a4, with the bench of release 1.1 added, passed
+  10 of 10 in 50 minutes, on a host whose flow stages ran at about two thirds of r14's
+  speed and with a flow run at four threads beside it; it was not repeated on an idle
+  host.
 - The flow scripts were not given a style pass after the release run, because any
   edit to a stage's script, comments included, makes the next build redo that stage
   and every later one.
+
+## Release 1.1
+
+Release 1.1 gives neutral candidates a threshold pair of their own: the register
+`NEUTRAL_THRESHOLDS` at 0x00C, the pair selected by the charged flag at stage q + 7,
+the charged flag in result bit 50 and `ID` 0xC150_0002 (doc/interface.rst, doc/spec.rst
+section "Release 1.1", doc/integration.rst section "Release 1.1"). It is a functional
+ECO on the signed-off 1.0 layout. rtl/, tb/, model/, tests/, constraints/ and flow/
+are those of release 1.0, so `make signoff` still rebuilds and signs off release 1.0.
+The changes are patches in eco/neutral_thresholds/, which make applies to a copy in
+build/eco/neutral_thresholds/src.
+
+    make nt-function        # bench on the patched copy (in CI)
+    make nt-patch-check     # the patch applied to the 1.0 netlist, proved equal to the 1.1 netlist
+    make nt-eco             # the ECO on the 1.0 layout, to GDS
+    make nt-signoff         # signoff run on the ECO's layout, the patch proof and the own checks
+    make nt-views           # views of release 1.1, with the LEF and stand-alone SDC checks
+
+Release 1.1 is **not signed off**. What stands, from run r15:
+
+| Item | Result |
+|---|---|
+| Bench on the patched copy (`make nt-function`, in CI) | lock, design and bench pass, 12 runs; figures 450, 407, 0 and 1,287 cycles, as in release 1.0 |
+| Coverage and mutants on the patched copy | 100% of lines, 99.6% of branches; 29 of 30 and 20 of 20 caught (the survivor is release 1.0's) |
+| Patch between the synthesis netlists | 406 cells, 52 of them flops; proved equal to the 1.1 netlist by ABC, and the proof fails on a patch with bit 50 tied low |
+| ECO patch step on the rebuilt 1.0 layout | 468 cells added (target at most 500), 151 removed, 0 start cells moved, 1 resized; chains of 514 to 525 flops; slacks before routing those of release 1.0 |
+| Sign-off equiv, structure, crossings and `[frozen]` | passed on a trial of the same script on the 1.0 tree database, not yet on the ECO's layout |
+
+Open, with the reason: the session ended while the ECO's detailed route was running,
+so the routed and filled ECO layout, its GDS, the sign-off run of
+`signoff/columnar_iso_neutral_thresholds.toml`, the own checks on its final netlist,
+`make nt-views` and the `--release` run were not obtained, and the `[frozen]` except
+list is still empty (`make nt-frozen-list` writes it from the ECO's own lists). The
+bit-50 output flop is placed by its cone, 10.6 um below the north edge and 13.5 um east
+of its pin, not beside the other result flops. The read multiplexer is copied whole
+into the patch, since no net of the old one has the function that the new one needs.
+
+The record of the ECO is runs/r15_neutral_thresholds_eco.rst.
 
 ## RTL freeze
 
@@ -117,6 +158,9 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python
 
 This runs, in order:
 - `signoff run signoff/columnar_iso.toml --only lock,design,bench,coverage,mutants`;
+- `signoff run signoff/columnar_iso_neutral_thresholds.toml --only lock,design,bench`
+  on the patched copy of release 1.1 (`make nt-function`, under a minute). Coverage,
+  mutants and everything after synthesis of release 1.1 are left to `make nt-signoff`;
 - the flow through global and detailed placement, with a gate on macros, supplies
   and legality;
 - `signoff run --early` on the placed database, which holds the constraints of every
