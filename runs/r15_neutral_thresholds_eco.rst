@@ -119,14 +119,21 @@ that on the same block, with one filler in ten left out, placed 6,676 fillers fo
 The ECO on the signed-off layout
 --------------------------------
 
-A clean ``make signoff`` of release 1.0 was started first in the session, on an empty
-build folder, at four threads a flow stage and eight for the hold ECO. The flow took
+A clean ``make signoff`` of release 1.0 was started first in the session, on the tree
+at commit 24ee024 with only the include of eco/neutral_thresholds/eco.mk added and an
+empty build folder, at four threads a flow stage and eight for the hold ECO. The flow took
 3 h 7 min (11,195 s by the flow's own table, 2 h of it in detailed routing), about 1.5
 times r14's, on this host. The hold ECO then ended with r14's figures (three route
 sessions, DRT-1231 on the two pins that r13 and r14 met)::
 
     eco: after routing func setup SS 24.1 hold SS 25.9 hold FF 7.8
     eco: after routing bist setup SS 62.1 hold SS 25.9 hold FF 7.8
+
+The sign-off run and the own checks of release 1.0 then passed, beside the ECO below,
+and the whole ``make signoff`` took 5 h 27 min (17:41 to 23:08)::
+
+    SIGNOFF PASS columnar_iso: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: 9 passed, 0 failed
 
 ``make nt-eco`` started on that database at eight threads as soon as it was written.
 Its patch step gave::
@@ -194,9 +201,17 @@ on purpose, and we list that as a weakness of the ECO script.
 What was not done in this session
 ---------------------------------
 
-The session ended while the ECO's route step was running, so the ECO's detailed
+The session ended while the ECO's first route session was in its second iteration
+(1,722 violations left at 40% of it, at 23:10, 25 minutes into the route), so the ECO's detailed
 route, its GDS, the sign-off run of signoff/columnar_iso_neutral_thresholds.toml, the
 own checks on its final netlist (scan shift, BIST, four-state in both modes, figures),
 ``make nt-views`` and the ``--release`` run were not obtained. The [frozen] except
 list in the configuration is still empty, since frozen_except.py writes it from the
 ECO's own lists once the ECO is complete. No figure of the routed ECO is given here.
+The next run reuses the rebuilt 1.0 layout where the build folder survives (the
+ECO is redone only when its inputs' content changes) and goes on with ``make nt-eco``,
+``make nt-frozen-list``, ``make nt-signoff SIGNOFF_ARGS=--record`` and
+``make nt-views``.
+
+The CI dry run at commit d0806a4 from a clean clone, with an empty home folder,
+passed 10 of 10 in 50 minutes, with the flow running at four threads beside it.

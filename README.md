@@ -14,7 +14,11 @@ The block is **signed off** as release 1.0. In run r14, `make signoff` rebuilt i
 a clean checkout of commit 1504b5f to GDS, ran the hold ECO, the sign-off command and
 the project's own checks, and ended in SIGNOFF PASS with `signoff/pending` empty.
 The figures below come from that run unless another run is named, and the routed
-picture is in [runs/layout.png](runs/layout.png).
+picture is in [runs/layout.png](runs/layout.png). In run r15, `make signoff` of the tree at
+commit 24ee024, with only the release 1.1 make file added, from an empty build folder ended again in SIGNOFF PASS (29 checks) with the 9 own checks
+passing and r14's slacks, in 5 h 27 min on a slower host: flow 3 h 7 min at four
+threads a stage, hold ECO about 1 h 45 min at eight, sign-off and own checks about
+35 min beside the release 1.1 ECO.
 
 ## Targets and results
 
