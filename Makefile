@@ -13,23 +13,53 @@ include eco/neutral_thresholds/eco.mk
 .PHONY: views-sdc views-sdc-bad
 .PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views views-write views-bad eco layout-image
 
-# Test command of the project, run by continuous integration.
+# Test command of the project, run by continuous integration. Three groups run side by
+# side, each with its own build folder and at most four threads: the 1.0 bench with
+# coverage and mutants; the 1.1 bench and the four-state runs; the flow through global
+# placement and the checks on its database. Each group's log follows once all have ended,
+# and each check's line gives its wall time.
+CI_GROUPS = ci-group-function ci-group-function-1-1 ci-group-layout
+.PHONY: $(CI_GROUPS)
+
+# $(call ci_check,TARGET,NAME): run TARGET and add NAME's result and seconds to the
+# group's results file.
+define ci_check
+	-@start=$$(date +%s); if $(MAKE) --no-print-directory $(1); then result=pass; else result=fail; fi; \
+		echo "$$result $(2) $$(( $$(date +%s) - start )) s" >> build/ci/groups/$@.results
+endef
+
 ci:
-	@rm -f build/ci/results.txt
-	@mkdir -p build/ci
-	-@$(MAKE) --no-print-directory function && echo "pass function" >> build/ci/results.txt || echo "fail function" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory nt-function && echo "pass function_1_1" >> build/ci/results.txt || echo "fail function_1_1" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory flow-ci && echo "pass flow" >> build/ci/results.txt || echo "fail flow" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory early && echo "pass early" >> build/ci/results.txt || echo "fail early" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory floorplan-check && echo "pass floorplan" >> build/ci/results.txt || echo "fail floorplan" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory floorplan-check-bad && echo "pass floorplan_bad_input" >> build/ci/results.txt || echo "fail floorplan_bad_input" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory scan-sim && echo "pass scan_shift" >> build/ci/results.txt || echo "fail scan_shift" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory scan-sim-bad && echo "pass scan_shift_bad_input" >> build/ci/results.txt || echo "fail scan_shift_bad_input" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory four-state && echo "pass four_state" >> build/ci/results.txt || echo "fail four_state" >> build/ci/results.txt
-	-@$(MAKE) --no-print-directory four-state-bad && echo "pass four_state_bad_input" >> build/ci/results.txt || echo "fail four_state_bad_input" >> build/ci/results.txt
+	@rm -rf build/ci/groups build/ci/results.txt
+	@mkdir -p build/ci/groups
+	@$(MAKE) --no-print-directory sram-view
+	@pids=""; for group in $(CI_GROUPS); do \
+		$(MAKE) --no-print-directory $$group > build/ci/groups/$$group.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done
+	@for group in $(CI_GROUPS); do echo "===== $$group"; cat build/ci/groups/$$group.log; done
+	@for group in $(CI_GROUPS); do \
+		if [ -f build/ci/groups/$$group.results ]; then cat build/ci/groups/$$group.results; \
+		else echo "fail $$group (no results)"; fi; \
+	done > build/ci/results.txt
 	@cat build/ci/results.txt
 	@echo "ci: $$(grep -c '^pass' build/ci/results.txt) passed, $$(grep -c '^fail' build/ci/results.txt) failed"
 	@! grep -q '^fail' build/ci/results.txt
+
+ci-group-function:
+	$(call ci_check,function,function)
+
+ci-group-function-1-1:
+	$(call ci_check,nt-function,function_1_1)
+	$(call ci_check,four-state,four_state)
+	$(call ci_check,four-state-bad,four_state_bad_input)
+
+ci-group-layout:
+	$(call ci_check,flow-ci,flow)
+	$(call ci_check,early,early)
+	$(call ci_check,floorplan-check,floorplan)
+	$(call ci_check,floorplan-check-bad,floorplan_bad_input)
+	$(call ci_check,scan-sim,scan_shift)
+	$(call ci_check,scan-sim-bad,scan_shift_bad_input)
 
 # Bench, coverage and mutants on the RTL.
 function: sram-view
@@ -59,7 +89,8 @@ floorplan-check-bad: flow-ci
 # The SRAM view that sign-off reads, written from the kit's at each run.
 sram-view:
 	@mkdir -p build/sram
-	python3 flow/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib build/sram/fakeregfile_64x64.lib
+	python3 flow/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib build/sram/fakeregfile_64x64.lib.$$$$ \
+		&& mv -f build/sram/fakeregfile_64x64.lib.$$$$ build/sram/fakeregfile_64x64.lib
 
 # Bench cases from the reference model.
 cases:

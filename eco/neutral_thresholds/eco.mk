@@ -173,3 +173,13 @@ nt-views: nt-eco
 .PHONY: nt-frozen-list
 nt-frozen-list: nt-eco
 	python3 $(NT_DIR)/frozen_except.py $(NT_CONFIG) $(NT_RESULTS)
+
+# Pictures of release 1.1: the routed layout, and the cells that the ECO added over the
+# placement of the 1.0 layout
+.PHONY: nt-layout-image
+nt-layout-image: nt-eco
+	@mkdir -p $(NT_WORK)/image
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(NT_FINAL) IMAGE_PNG=$(ROOT)/$(NT_WORK)/image/routed.png IMAGE_VIEW=routed \
+		openroad -no_init -exit flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(NT_FINAL) IMAGE_START=$(ECO_RESULTS)/6_final.odb \
+		IMAGE_PNG=$(ROOT)/$(NT_WORK)/image/eco_cells.png openroad -no_init -exit $(NT_DIR)/eco_image.tcl

@@ -390,8 +390,70 @@ set is_new [dict create]
 foreach inst $movable {
   dict set is_new $inst 1
 }
+
+# A new output port bit's register sits with the registers of its bus: its port buffer,
+# the inverters after the flop and the flop itself start at the port's x, in the row of
+# the flop that drives the nearest kept bit of the same bus, and stay there while the
+# other new cells settle.
+proc port_register {bterm} {
+  set path {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend path $inst
+    if {[string match SDFH* $master]} {
+      return $path
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+set anchored [dict create]
+foreach command $patch {
+  if {[lindex $command 0] ne "port"} continue
+  set name [lindex $command 1]
+  if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    error "eco: new port bit $name has no bus index"
+  }
+  set path [port_register [$block findBTerm $name]]
+  if {![llength $path]} {
+    error "eco: no register found behind the new port bit $name"
+  }
+  set others {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${bus}\\\[(\\d+)\\\]\$" [$bterm getName] -> index] && $index != $bit} {
+      lappend others [list [expr {abs($index - $bit)}] $bterm]
+    }
+  }
+  set reference {}
+  foreach entry [lsort -integer -index 0 $others] {
+    set candidate [port_register [lindex $entry 1]]
+    if {[llength $candidate] && ![dict exists $is_new [lindex $candidate end]]} {
+      set reference [lindex $candidate end]
+      break
+    }
+  }
+  if {$reference eq ""} {
+    error "eco: no kept register drives a bit of $bus"
+  }
+  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  lassign [center $reference] - y
+  foreach inst $path {
+    dict set position $inst [list $x $y]
+    dict set anchored $inst 1
+  }
+  puts "eco: $name: [llength $path] cells from its register to the port start at\
+    ([format %.2f [expr {double($x) / $dbu}]], [format %.2f [expr {double($y) / $dbu}]]) um,\
+    in the row of [$reference getName]"
+}
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $movable {
+    if {[dict exists $anchored $inst]} continue
     set sum_x 0
     set sum_y 0
     set count 0
