@@ -14,19 +14,16 @@ include eco/neutral_thresholds/eco.mk
 .PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views views-write views-bad eco layout-image
 
 # Test command of the project, run by continuous integration. Three groups run side by
-# side, each with its own build folder and at most four threads: the 1.0 bench with
-# coverage and mutants; the 1.1 bench and the four-state runs; the flow through global
-# placement and the checks on its database. Each group's log follows once all have ended,
-# and each check's line gives its wall time.
+# side, each with its own build folder: the 1.0 bench with coverage and mutants; the 1.1
+# bench and the four-state runs; the flow through global placement at four threads, and
+# then the five checks on its database side by side. Each check's log follows once all
+# have ended, and its result line gives its wall time.
 CI_GROUPS = ci-group-function ci-group-function-1-1 ci-group-layout
-.PHONY: $(CI_GROUPS)
-
-# $(call ci_check,TARGET,NAME): run TARGET and add NAME's result and seconds to the
-# group's results file.
-define ci_check
-	-@start=$$(date +%s); if $(MAKE) --no-print-directory $(1); then result=pass; else result=fail; fi; \
-		echo "$$result $(2) $$(( $$(date +%s) - start )) s" >> build/ci/groups/$@.results
-endef
+CI_CHECKS = function function_1_1 four_state four_state_bad_input flow early floorplan \
+	floorplan_bad_input scan_shift scan_shift_bad_input
+CI_AFTER_FLOW = early:early floorplan-check:floorplan floorplan-check-bad:floorplan_bad_input \
+	scan-sim:scan_shift scan-sim-bad:scan_shift_bad_input
+.PHONY: $(CI_GROUPS) ci-check
 
 ci:
 	@rm -rf build/ci/groups build/ci/results.txt
@@ -36,30 +33,38 @@ ci:
 		$(MAKE) --no-print-directory $$group > build/ci/groups/$$group.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || true; done
-	@for group in $(CI_GROUPS); do echo "===== $$group"; cat build/ci/groups/$$group.log; done
-	@for group in $(CI_GROUPS); do \
-		if [ -f build/ci/groups/$$group.results ]; then cat build/ci/groups/$$group.results; \
-		else echo "fail $$group (no results)"; fi; \
+	@for check in $(CI_CHECKS); do echo "===== $$check"; cat build/ci/groups/$$check.log; done
+	@for check in $(CI_CHECKS); do \
+		if [ -f build/ci/groups/$$check.result ]; then cat build/ci/groups/$$check.result; \
+		else echo "fail $$check (no result)"; fi; \
 	done > build/ci/results.txt
 	@cat build/ci/results.txt
 	@echo "ci: $$(grep -c '^pass' build/ci/results.txt) passed, $$(grep -c '^fail' build/ci/results.txt) failed"
 	@! grep -q '^fail' build/ci/results.txt
 
+# One check: CI_TARGET's output goes to the log of CI_NAME, its result and seconds to
+# the result file of CI_NAME. CI_SKIP names prerequisites that are already made.
+ci-check:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(CI_SKIP) $(CI_TARGET) > build/ci/groups/$(CI_NAME).log 2>&1; then result=pass; else result=fail; fi; \
+	echo "$$result $(CI_NAME) $$(( $$(date +%s) - start )) s" > build/ci/groups/$(CI_NAME).result
+
+CI_CHECK = $(MAKE) --no-print-directory ci-check
+
 ci-group-function:
-	$(call ci_check,function,function)
+	$(CI_CHECK) CI_TARGET=function CI_NAME=function
 
 ci-group-function-1-1:
-	$(call ci_check,nt-function,function_1_1)
-	$(call ci_check,four-state,four_state)
-	$(call ci_check,four-state-bad,four_state_bad_input)
+	$(CI_CHECK) CI_TARGET=nt-function CI_NAME=function_1_1
+	$(CI_CHECK) CI_TARGET=four-state CI_NAME=four_state
+	$(CI_CHECK) CI_TARGET=four-state-bad CI_NAME=four_state_bad_input
 
 ci-group-layout:
-	$(call ci_check,flow-ci,flow)
-	$(call ci_check,early,early)
-	$(call ci_check,floorplan-check,floorplan)
-	$(call ci_check,floorplan-check-bad,floorplan_bad_input)
-	$(call ci_check,scan-sim,scan_shift)
-	$(call ci_check,scan-sim-bad,scan_shift_bad_input)
+	$(CI_CHECK) CI_TARGET=flow-ci CI_NAME=flow
+	@pids=""; for pair in $(CI_AFTER_FLOW); do \
+		$(CI_CHECK) CI_TARGET=$${pair%%:*} CI_NAME=$${pair#*:} CI_SKIP="-o flow-ci -o place -o sram-view" & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done
 
 # Bench, coverage and mutants on the RTL.
 function: sram-view
