@@ -288,7 +288,7 @@ The plan's section for release 1.1, separate thresholds for neutral candidates m
 as an ECO on the 1.0 layout, was reviewed by one reviewer who had no part in it and
 read only the requirements, the plan and the 1.0 specification and interface. The
 reviewer found no fault in the function itself. The faults were in the ECO's
-mechanics and budget. The ECO and its sign-off are run r15.
+mechanics and budget. The ECO is runs r15 and r16, and its sign-off run r16.
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +306,13 @@ mechanics and budget. The ECO and its sign-off are run r15.
        gave every candidate of an event one pair.
      - high
      - Fixed. Each new flop takes the clock that the patched netlist gives it, from
-       the nearest leaf of that clock: axi_clk for the register, the copy's clock
-       gate for the copy, and the free clk tree for the selection, the charged
-       pipeline and bit 50.
+       the nearest leaf of that clock with room: axi_clk for the register, the
+       copy's clock gate for the copy, and the free clk tree for the selection, the
+       charged pipeline and bit 50.
      - ``+test=neutral`` (mid-event write of 0x1008 answered near cycle 100, an
        ``axi_rst_n`` pulse in mid-event, accesses in the first cycle after each
        reset), the patch proof and sign-off equiv, which compare each flop's clock,
-       and the clock net of every new flop in run r15's record
+       and the clock net of every new flop in run r16's record
    * - R2
      - Copying the whole fan-in cones of the 96 q+8 threshold-row flops and of the
        read multiplexer would have cost several times the budget.
@@ -321,7 +321,7 @@ mechanics and budget. The ECO and its sign-off are run r15.
        rows keep their cells and only have their inputs moved to the selection
        flops, and only new logic is taken from the new netlist.
      - the ECO's own goals in ``signoff/columnar_iso_neutral_thresholds.toml``
-       (cells added at most 500, no start cell moved), run r15
+       (cells added at most 500, no start cell moved), run r16
    * - R3
      - The 1.0 layout is filled, so no new cell could be legalized, the fillers
        would count as removed cells, and unchanged M1 and M2 wires over new cells
@@ -330,7 +330,7 @@ mechanics and budget. The ECO and its sign-off are run r15.
      - Fixed. Fillers are removed for the legalization and put back, under their own
        names, wherever no new cell landed. Nets whose M1 or M2 wires cross a new cell
        and nets beside a pin without access are routed again with the changed nets.
-     - run r15 (detailed route with no violation, sign-off routing, drc and the
+     - run r16 (detailed route with no violation, sign-off routing, drc and the
        ``[frozen]`` check)
    * - --
      - Lesser points: the 32 west flops in one chain would give 547 flops against
@@ -342,7 +342,25 @@ mechanics and budget. The ECO and its sign-off are run r15.
      - New flops join chains of their own clock between two flops of that clock,
        at most ten a chain. The integration notes state the mixing and the 1.0
        default. ``ID`` reads 0xC150_0002. The bit-50 flop is clocked from the free
-       clk tree and placed by its cone beside the result flops.
-     - chain lengths in run r15 and ``make nt-scan-sim``, section "Release 1.1" of
-       the integration notes, ``+test=neutral`` and ``+test=axi`` (``ID``), and the
-       sign-off clocks check of port registers in run r15
+       clk tree. The ECO script starts it, its inverter and its port buffer at the
+       port, in the row of the bit-49 register, and holds them there while the
+       other new cells settle (r15 had placed it by its cone, 10.6 um below the
+       edge).
+     - chain lengths in run r16 and ``make nt-scan-sim``, section "Release 1.1" of
+       the integration notes, ``+test=neutral`` and ``+test=axi`` (``ID``), the
+       sign-off clocks check of port registers, and the flop's place in run r16
+
+One more fault was found in run r16, outside the review: the nearest-leaf rule of R1
+put all 16 copy flops on one leaf of the copy gate, which then drove 37 flops against
+17 to 23 on its other leaves. Routed, that leaf arrived late and 12 endpoints missed
+hold at FF by up to 19.4 ps, which the patch step had not seen, since it read the start
+SPEF for the changed leaf. The fix: a leaf takes no more flops than the largest leaf
+of its clock had, and nets whose pins the patch changed get placement estimates in
+place of their old parasitics. The ECO's sign-off timing in run r16 covers it.
+
+A second fault was found by the scan shift simulation of run r16: moving the loads of
+the copied thresholds to the selection flops also moved a hold buffer of scan chain 0,
+so the chain broke at ``copy_loose[3]``. Sign-off's equiv holds scan_en at 0 and does
+not see it. The fix: a buffer whose loads are all on the scan chain stays where it is.
+It passed the scan shift simulation on a placed database, and the ECO has not yet been
+routed with it.

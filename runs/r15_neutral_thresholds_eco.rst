@@ -215,3 +215,5 @@ ECO is redone only when its inputs' content changes) and goes on with ``make nt-
 
 The CI dry run at commit d0806a4 from a clean clone, with an empty home folder,
 passed 10 of 10 in 50 minutes, with the flow running at four threads beside it.
+
+Run r16 (runs/r16_neutral_thresholds_signoff.rst) goes on from here.

@@ -159,6 +159,18 @@ give are marked with a dash.
      - --
      - 216.00 x 108.00
 
+   * - r16
+     - 5d60f0b with the release 1.1 patches (eco/neutral_thresholds as committed
+       with the record, less the scan-chain fix)
+     - release 1.1 ECO routed (patch and hold stages) and sign-off run: SIGNOFF OPEN
+       (cells_moved 1); scan chain 0 broken, fixed in the script, not routed again
+     - 493 added, 151 removed
+     - +24.5
+     - 0
+     - +7.8 (FF)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
+
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
 r05 to r08. Hold is the worst of all modes and corners. From r08 on, slack and hold
@@ -171,6 +183,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r07_scan_shift_hold.rst``, ``r08_first_routed_signoff.rst``,
 ``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``,
 ``r12_chains_trees_branches.rst``, ``r13_eco_signoff.rst``, ``r14_release.rst``,
-``r15_neutral_thresholds_eco.rst``.
+``r15_neutral_thresholds_eco.rst``, ``r16_neutral_thresholds_signoff.rst``.
 Cells for r12 to r14 are the figure script's count of standard cells without taps,
 fill and decap.

@@ -62,3 +62,26 @@
      ]
    },
    "spec": "doc/spec.rst",
+--- a/tb/models/fakeregfile_64x64.sv
++++ b/tb/models/fakeregfile_64x64.sv
+@@ -86,10 +86,17 @@
+     end
+   end
+ 
+-  // Collisions are flagged from the first edge on which both ports are idle. Before that
+-  // the collar's registers still hold their power-up values, and reset has not acted.
++  // Collisions are flagged from the first edge on which both ports are idle, once eight
++  // read-clock edges have passed. Before that the collar's registers still hold their
++  // power-up values: the bench holds rst_n low from time zero, but a register behind a
++  // reset one takes a clean value only an edge later, so an idle edge among the
++  // power-up values does not show that reset has acted. (A gate-level run from a random
++  // start met an idle first edge and a collision on the second.)
++  int unsigned edges = 0;
+   always @(posedge rclk) begin
+-    if (ren_in === 1'b0 && wen_in === 1'b0)
++    if (edges < 8)
++      edges <= edges + 1;
++    else if (ren_in === 1'b0 && wen_in === 1'b0)
+       armed <= 1'b1;
+   end
+ 

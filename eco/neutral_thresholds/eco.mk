@@ -46,31 +46,60 @@ nt-patch: nt-synth synth
 		$(NT_DIR)/rewired.txt $(NT_PATCH).new --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
 	@if cmp -s $(NT_PATCH).new $(NT_PATCH); then rm $(NT_PATCH).new; else mv $(NT_PATCH).new $(NT_PATCH); fi
 
-# The ECO on the signed-off 1.0 layout, as the flow variant neutral_thresholds_eco: the
-# patch, placement and repair step, then the hold ECO's route step, report and GDS. It is
-# redone when the 1.0 layout, the patch or the scripts change.
-NT_ECO_INPUTS = $(ECO_RESULTS)/stamp $(NT_PATCH) $(NT_DIR)/eco.tcl flow/eco_hold.tcl \
-	constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
+# The ECO on the signed-off 1.0 layout, in two stages, each redone when the content of
+# its inputs changes. The patch stage (eco.tcl, then flow/eco_hold.tcl's route step)
+# works in NT_PATCHED. The hold stage then runs the hold ECO of release 1.0
+# (flow/eco_hold.tcl: extraction, hold and slew repair at SS and FF on the routed
+# parasitics, route) on its result, and the flow variant neutral_thresholds_eco takes
+# that to the final report and GDS.
+NT_PATCHED = $(NT_RESULTS)/patch
+NT_HOLD = $(NT_RESULTS)/hold
+NT_ECO_INPUTS = $(ECO_RESULTS)/stamp $(NT_PATCH) $(NT_DIR)/eco.tcl $(NT_DIR)/spef_without.py \
+	flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
 NT_ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
 	ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
-	ECO_PATCH=$(NT_PATCH) ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt ECO_OUT=$(NT_RESULTS)/6_1_fill.odb
+	ECO_PATCH=$(NT_PATCH) ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt ECO_OUT=$(NT_PATCHED)/6_1_fill.odb
+NT_ECO_HOLD = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+	ECO_IN=$(NT_PATCHED)/6_1_fill.odb ECO_OUT=$(NT_HOLD)/6_1_fill.odb
 
-nt-eco: eco nt-patch
-	@mkdir -p $(NT_LOGS) $(FLOW_WORK)/reports/asap7/columnar_iso/neutral_thresholds_eco
+# $(call nt_route,LOGS,ENV): flow/eco_hold.tcl's route step, run again after DRT-1231
+define nt_route
+	for attempt in 1 2 3 4 5 6; do \
+		ECO_STEP=route $(2) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl \
+			> $(1)_$$attempt.log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ]; then break; fi; \
+		if [ $$code -ne 3 ] || [ $$attempt -eq 6 ]; then echo "nt-eco: route failed, see $(1)_$$attempt.log"; exit 1; fi; \
+	done
+endef
+
+.PHONY: nt-eco-patch
+nt-eco-patch: eco nt-patch
+	@mkdir -p $(NT_LOGS) $(NT_PATCHED)
 	@stamp=$$(echo $(ECO_MARGIN) | cat - $(NT_ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(NT_PATCHED)/6_1_fill.odb ] && [ "$$(cat $(NT_PATCHED)/stamp 2>/dev/null)" = "$$stamp" ]; then \
+		echo "nt-eco-patch: up to date"; exit 0; \
+	fi; \
+	rm -rf $(NT_PATCHED) && mkdir -p $(NT_PATCHED) && \
+	$(NT_ECO) openroad -no_init -threads $(ECO_THREADS) -exit $(NT_DIR)/eco.tcl > $(NT_LOGS)/eco_patch.log 2>&1 && \
+	$(call nt_route,$(NT_LOGS)/eco_route,$(NT_ECO)) && \
+	echo $$stamp > $(NT_PATCHED)/stamp
+
+nt-eco: nt-eco-patch
+	@mkdir -p $(NT_LOGS) $(FLOW_WORK)/reports/asap7/columnar_iso/neutral_thresholds_eco
+	@stamp=$$(echo $(ECO_MARGIN) | cat - $(NT_PATCHED)/stamp flow/eco_hold.tcl | sha256sum | cut -d' ' -f1); \
 	if [ -f $(NT_RESULTS)/6_final.gds ] && [ "$$(cat $(NT_RESULTS)/stamp 2>/dev/null)" = "$$stamp" ]; then \
 		echo "nt-eco: up to date"; exit 0; \
 	fi; \
 	find $(NT_RESULTS) -maxdepth 1 -type f ! -name 'patch.tcl' -delete; \
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(NT_RESULTS)/ && \
-	$(NT_ECO) openroad -no_init -threads $(ECO_THREADS) -exit $(NT_DIR)/eco.tcl > $(NT_LOGS)/eco_patch.log 2>&1 && \
-	for attempt in 1 2 3 4 5 6; do \
-		ECO_STEP=route $(NT_ECO) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl \
-			> $(NT_LOGS)/eco_route_$$attempt.log 2>&1; \
-		code=$$?; \
-		if [ $$code -eq 0 ]; then break; fi; \
-		if [ $$code -ne 3 ] || [ $$attempt -eq 6 ]; then echo "nt-eco: route failed, see eco_route_$$attempt.log"; exit 1; fi; \
-	done && \
+	rm -rf $(NT_HOLD) && mkdir -p $(NT_HOLD) && \
+	ECO_STEP=extract $(NT_ECO_HOLD) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl \
+		> $(NT_LOGS)/hold_extract.log 2>&1 && \
+	ECO_STEP=repair $(NT_ECO_HOLD) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl \
+		> $(NT_LOGS)/hold_repair.log 2>&1 && \
+	$(call nt_route,$(NT_LOGS)/hold_route,$(NT_ECO_HOLD)) && \
+	cp $(NT_HOLD)/6_1_fill.odb $(NT_PATCHED)/scan_chains.txt $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc \
+		$(NT_RESULTS)/ && \
 	$(MAKE) --no-print-directory flow-do-6_final.sdc flow-do-6_report flow-do-gds FLOW_VARIANT=neutral_thresholds_eco && \
 	echo $$stamp > $(NT_RESULTS)/stamp
 
@@ -172,7 +201,7 @@ nt-views: nt-eco
 # The [frozen] except list of the sign-off configuration, from the ECO's own lists
 .PHONY: nt-frozen-list
 nt-frozen-list: nt-eco
-	python3 $(NT_DIR)/frozen_except.py $(NT_CONFIG) $(NT_RESULTS)
+	python3 $(NT_DIR)/frozen_except.py $(NT_CONFIG) $(NT_PATCHED) $(ECO_RESULTS)/6_final.def $(NT_RESULTS)/6_final.def
 
 # Pictures of release 1.1: the routed layout, and the cells that the ECO added over the
 # placement of the 1.0 layout

@@ -3,14 +3,15 @@
 # The patch from patch_netlist.py is applied to the routed and filled 1.0 block: new cells
 # and nets, loads moved from the copied thresholds to the selection flops, and the inputs
 # of changed flops and ports rewired. Gates left driving nothing are removed. New flops
-# become scan flops on their own clock's nearest leaf and join chains of that clock. New
-# cells go into free sites near their cone with every start cell locked, hold and slew
-# are repaired at both corners, and the changed nets and those crossing new cells lose
-# their wires for flow/eco_hold.tcl's route step.
+# become scan flops on the nearest leaf of their own clock that has room, and join
+# chains of that clock. New cells go into free sites near their cone with every start
+# cell locked, hold and slew are repaired at both corners, and the changed nets and those
+# crossing new cells lose their wires for flow/eco_hold.tcl's route step.
 # Environment: ECO_IN, ECO_SPEF, ECO_PATCH, ECO_CHAINS, ECO_OUT, ECO_MARGIN (ps), ECO_THREADS.
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 set constraints [file normalize [file dirname [info script]]/../../constraints]
+set script_dir [file dirname [file normalize [info script]]]
 set results [file dirname $::env(ECO_OUT)]
 set_thread_count $::env(ECO_THREADS)
 
@@ -27,6 +28,10 @@ foreach {corner tag} {slow SS fast FF} {
 }
 read_db $::env(ECO_IN)
 source $kit/setRC.tcl
+# Clock wires are estimated on M5, as the flow does after the tree: the kit's clock
+# figure (51 ohm/um), or the signal figure where no clock is defined yet, would make
+# each leaf that gains flops look later than routed.
+set_wire_rc -clock -layer M5
 
 # routing layers as in the flow
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -249,7 +254,25 @@ set tie_cells {}
 # Nets that lose loads, whose drivers may be left dead
 set orphaned {}
 
-# Loads of the copied thresholds move to the selection flops, all but the scan chain.
+# Loads of the copied thresholds move to the selection flops, all but the scan chain:
+# a scan input, a lockup latch, or a buffer whose loads are all on the scan chain (a
+# hold buffer of the chain) stays.
+proc scan_only {inst} {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_lockup_* [$load getName]] || [scan_only $load]} continue
+    return 0
+  }
+  return 1
+}
 foreach command $patch {
   if {[lindex $command 0] ne "move"} continue
   lassign $command - from from_pin to to_pin
@@ -259,7 +282,7 @@ foreach command $patch {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_lockup_* [$inst getName]]} continue
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_lockup_* [$inst getName]] || [scan_only $inst]} continue
     $iterm disconnect
     $iterm connect $target
     incr moved
@@ -486,8 +509,8 @@ foreach inst $movable {
   $inst setPlacementStatus PLACED
 }
 
-# Clock of each new flop, from the nearest leaf of the clock that the patched netlist
-# gives it: a clock port's free tree, or the branch of a clock gate.
+# Clock of each new flop, from the nearest leaf with room of the clock that the patched
+# netlist gives it: a clock port's free tree, or the branch of a clock gate.
 proc clock_source {flop} {
   set net [[$flop findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -513,6 +536,21 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $is_new $inst]} continue
   dict lappend sinks [clock_source $inst] $inst
 }
+# Sinks of each leaf net in the start layout. A leaf takes new flops only up to the
+# largest leaf of its clock source, so that no leaf's load and arrival move far from
+# those of the tree as it was balanced.
+set leaf_sinks [dict create]
+set leaf_cap [dict create]
+dict for {source members} $sinks {
+  foreach sink $members {
+    dict incr leaf_sinks [[[$sink findITerm CLK] getNet] getName]
+  }
+  set largest 0
+  foreach sink $members {
+    set largest [expr {max($largest, [dict get $leaf_sinks [[[$sink findITerm CLK] getNet] getName]])}]
+  }
+  dict set leaf_cap $source $largest
+}
 set handle [open $results/new_flops.txt w]
 puts $handle "flop\tclock\tleaf net\tnext to"
 dict for {flop signal} $flop_clocks {
@@ -530,6 +568,7 @@ dict for {flop signal} $flop_clocks {
   lassign [center $flop] x y
   set best ""
   foreach sink [dict get $sinks $source] {
+    if {[dict get $leaf_sinks [[[$sink findITerm CLK] getNet] getName]] >= [dict get $leaf_cap $source]} continue
     lassign [center $sink] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -537,8 +576,12 @@ dict for {flop signal} $flop_clocks {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "eco: every leaf of $source is full"
+  }
   set leaf [[$best findITerm CLK] getNet]
   [$flop findITerm CLK] connect $leaf
+  dict incr leaf_sinks [$leaf getName]
   [$flop findITerm SE] connect [[$best findITerm SE] getNet]
   puts $handle "[$flop getName]\t$source\t[$leaf getName]\t[$best getName]"
 }
@@ -644,14 +687,15 @@ proc legalize {} {
 legalize
 
 # Repair
-# New nets get placement estimates and every other net its extracted parasitics. Start
-# nets whose pins are unchanged are dont_touch, and so are start cells on none but such
-# nets, so the repair only buffers and sizes along the patch. A start cell on a changed
-# net must stay free, since the resizer cannot buffer in front of a dont_touch pin.
-estimate_parasitics -placement
-read_parasitics
+# New nets and start nets whose pins changed get placement estimates, and every other
+# net its extracted parasitics: the start SPEF is read without the changed nets, whose
+# old parasitics lack their new pins (a leaf that gains flops would look too light).
+# Start nets whose pins are unchanged are dont_touch, and so are start cells on none but
+# such nets, so the repair only buffers and sizes along the patch. A start cell on a
+# changed net must stay free, since the resizer cannot buffer in front of a dont_touch pin.
 set held {}
 set changed_cells [dict create]
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set pins {}
@@ -662,9 +706,24 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held $net
   } else {
+    lappend changed_nets [$net getName]
     foreach iterm [$net getITerms] {
       dict set changed_cells [[$iterm getInst] getName] 1
     }
+  }
+}
+# The clocks are defined first, so that the estimate gives clock nets the clock figure.
+read_sdc $constraints/scan_shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {$::env(ECO_SPEF) ne ""} {
+  set handle [open $results/changed_nets.txt w]
+  puts $handle [join $changed_nets \n]
+  close $handle
+  exec python3 $script_dir/spef_without.py $::env(ECO_SPEF) $results/changed_nets.txt \
+    $results/start_unchanged.spef >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/start_unchanged.spef
   }
 }
 foreach inst [$block getInsts] {

@@ -94,12 +94,17 @@ Open items, none of which fails a limit:
 - One mutant survives: the `!bist_running` gate on `res_valid` stuck at 1. BIST
   starts only once the engine is idle, so no result is pending when it runs, and we
   know no input that tells the mutant apart. It is listed, not removed.
-- CI takes about 21 minutes (dry run from a clean clone at commit 6222c17), against
-  an aim of 20, since the planned test-control trees add about 4 minutes to global
-  placement. A dry run at commit d0806a4, with the bench of release 1.1 added, passed
-  10 of 10 in 50 minutes, on a host whose flow stages ran at about two thirds of r14's
-  speed and with a flow run at four threads beside it; it was not repeated on an idle
-  host.
+- CI took about 21 minutes at release 1.0 (dry run from a clean clone at commit
+  6222c17), against an aim of 20, since the planned test-control trees add about 4
+  minutes to global placement. With the bench of release 1.1 added, the three groups
+  side by side and the checks on the placed database one after another, a dry run at
+  commit fb56f41 took 2,686 s (45 minutes). With those checks side by side as well
+  (commit c35a2a4), a dry run from a clean clone with an empty home
+  folder passed 10 of 10 in 1,861 s (31 minutes), of which the flow through placement
+  took 1,688 s. Both dry runs ran beside an ECO route at eight threads on this host,
+  whose flow stages run at about two thirds of r14's speed; neither was timed on an
+  idle host. The flow's four threads are kept, since the sign-off build reuses the
+  placement and a thread count of its own would change it.
 - The flow scripts were not given a style pass after the release run, because any
   edit to a stage's script, comments included, makes the next build redo that stage
   and every later one.
@@ -117,30 +122,48 @@ build/eco/neutral_thresholds/src.
 
     make nt-function        # bench on the patched copy (in CI)
     make nt-patch-check     # the patch applied to the 1.0 netlist, proved equal to the 1.1 netlist
-    make nt-eco             # the ECO on the 1.0 layout, to GDS
+    make nt-eco             # the ECO on the 1.0 layout, to GDS: patch stage, then hold stage
+    make nt-frozen-list     # the [frozen] except list of the sign-off configuration, from the ECO
     make nt-signoff         # signoff run on the ECO's layout, the patch proof and the own checks
     make nt-views           # views of release 1.1, with the LEF and stand-alone SDC checks
 
-Release 1.1 is **not signed off**. What stands, from run r15:
+Release 1.1 is **not signed off**: its sign-off run ends in SIGNOFF OPEN, with one
+row in signoff/pending (run r16). What stands:
 
 | Item | Result |
 |---|---|
 | Bench on the patched copy (`make nt-function`, in CI) | lock, design and bench pass, 12 runs; figures 450, 407, 0 and 1,287 cycles, as in release 1.0 |
-| Coverage and mutants on the patched copy | 100% of lines, 99.6% of branches; 29 of 30 and 20 of 20 caught (the survivor is release 1.0's) |
+| Coverage and mutants on the patched copy | 100% of lines, 99.6% of branches; 29 of 30 and 20 of 20 caught (the survivor is release 1.0's), run r15 |
 | Patch between the synthesis netlists | 406 cells, 52 of them flops; proved equal to the 1.1 netlist by ABC, and the proof fails on a patch with bit 50 tied low |
-| ECO patch step on the rebuilt 1.0 layout | 468 cells added (target at most 500), 151 removed, 0 start cells moved, 1 resized; chains of 514 to 525 flops; slacks before routing those of release 1.0 |
-| Sign-off equiv, structure, crossings and `[frozen]` | passed on a trial of the same script on the 1.0 tree database, not yet on the ECO's layout |
+| ECO on the 1.0 layout (`make nt-eco`, run r16) | patch stage, then release 1.0's hold ECO as a hold stage; 493 cells added (target at most 500), 151 removed, 2 start cells resized; detailed route with no violation |
+| Timing after routing (sign-off, run r16) | setup SS +24.5 ps, hold SS +25.8 ps, hold FF +7.8 ps (release 1.0: +24.1, +25.9, +7.8) |
+| Sign-off run (`make nt-signoff-run`) | SIGNOFF OPEN, 28 passed, open: goals (`cells_moved` 1); frozen 7 of 7, gatesim 24 of 24 on the final netlist, cells added 493 |
+| Own checks on the final netlist (`make nt-signoff`) | patch proof, BIST, four-state (RTL and netlist) and figures pass with their bad inputs; **scan shift fails on chain 0** |
+| Views (`make nt-views`) | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDCs written; the LEF check and the stand-alone SDC comparison pass, and both fail on their bad inputs |
 
-Open, with the reason: the session ended while the ECO's detailed route was running,
-so the routed and filled ECO layout, its GDS, the sign-off run of
-`signoff/columnar_iso_neutral_thresholds.toml`, the own checks on its final netlist,
-`make nt-views` and the `--release` run were not obtained, and the `[frozen]` except
-list is still empty (`make nt-frozen-list` writes it from the ECO's own lists). The
-bit-50 output flop is placed by its cone, 10.6 um below the north edge and 13.5 um east
-of its pin, not beside the other result flops. The read multiplexer is copied whole
-into the patch, since no net of the old one has the function that the new one needs.
+Open, with the reason:
+- Scan chain 0 of the routed layout is broken: the patch step moved a hold buffer of the
+  chain, on the QN of `copy_loose[3]`, with the functional loads of the copied
+  thresholds to the selection flops. Sign-off's equiv holds scan_en at 0 and does not
+  see it; the scan shift simulation does. eco.tcl now leaves buffers that only feed the
+  chain in place, and a patch step with that fix passed the scan shift simulation on
+  its placed database (16 of 16 chains), but the ECO was not routed again with it.
+- `cells_moved` is 1 against the ECO's target of 0 (signoff/pending). The start
+  inverter `_46250_` was resized from INVx1 to INVx2 by the hold stage's slew repair
+  and shifted one site (0.054 um) by the legalizer. The hold stage is release 1.0's
+  script, which has no rule that keeps a resized start cell in place; the patch stage
+  has one. An ECO step that puts the cell back was not written.
+- Because of that row, the `--release` run of release 1.1 was not made.
+- The patch stage's routed database of run r16 was made before the ECO target was split
+  into its two stages, from the same inputs; it was moved into the patch stage's folder
+  rather than routed again, and `make nt-eco` from an empty build folder was not run.
+- The read multiplexer is copied whole into the patch, since no net of the old one has
+  the function that the new one needs.
 
-The record of the ECO is runs/r15_neutral_thresholds_eco.rst.
+The pictures of release 1.1 are [runs/layout_1_1.png](runs/layout_1_1.png) (routed)
+and [runs/eco_cells_1_1.png](runs/eco_cells_1_1.png) (the 493 added cells in green over
+the placement). The records of the ECO are runs/r15_neutral_thresholds_eco.rst and
+runs/r16_neutral_thresholds_signoff.rst.
 
 ## RTL freeze
 
@@ -160,20 +183,20 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python
 
     make ci
 
-This runs, in order:
+This runs three groups side by side, each in its own build folder:
 - `signoff run signoff/columnar_iso.toml --only lock,design,bench,coverage,mutants`;
 - `signoff run signoff/columnar_iso_neutral_thresholds.toml --only lock,design,bench`
-  on the patched copy of release 1.1 (`make nt-function`, under a minute). Coverage,
-  mutants and everything after synthesis of release 1.1 are left to `make nt-signoff`;
-- the flow through global and detailed placement, with a gate on macros, supplies
-  and legality;
-- `signoff run --early` on the placed database, which holds the constraints of every
-  mode (unconstrained endpoints, constraints that match nothing, budgets, derates);
-- the floorplan and scan check;
-- the scan shift simulation through every chain of the placed netlist;
-- the four-state reset simulation in Icarus.
+  on the patched copy of release 1.1 (`make nt-function`, under a minute), then the
+  four-state reset simulation in Icarus. Coverage, mutants and everything after
+  synthesis of release 1.1 are left to `make nt-signoff`;
+- the flow through global and detailed placement at four threads, with a gate on
+  macros, supplies and legality, and then, side by side on the placed database:
+  `signoff run --early`, which holds the constraints of every mode (unconstrained
+  endpoints, constraints that match nothing, budgets, derates); the floorplan and scan
+  check; and the scan shift simulation through every chain of the placed netlist.
 
-Each own check is also run on a broken input, which it must reject. The run closes
+Each check's log is printed once all have ended, and its result line gives its wall
+time. Each own check is also run on a broken input, which it must reject. The run closes
 with one line, `ci: N passed, M failed`.
 
 ## Sign-off and hand-off
