@@ -153,7 +153,9 @@ Open, with the reason:
   and shifted one site (0.054 um) by the legalizer. The hold stage is release 1.0's
   script, which has no rule that keeps a resized start cell in place; the patch stage
   has one. An ECO step that puts the cell back was not written.
-- Because of that row, the `--release` run of release 1.1 was not made.
+- Because of these two items, the `--release` run of release 1.1 was not made, and the
+  views of run r16, written from the layout with the broken chain, are not for
+  hand-off.
 - The patch stage's routed database of run r16 was made before the ECO target was split
   into its two stages, from the same inputs; it was moved into the patch stage's folder
   rather than routed again, and `make nt-eco` from an empty build folder was not run.
