@@ -102,8 +102,10 @@ Open items, none of which fails a limit:
   (commit c35a2a4), a dry run from a clean clone with an empty home
   folder passed 10 of 10 in 1,861 s (31 minutes), of which the flow through placement
   took 1,688 s. Both dry runs ran beside an ECO route at eight threads on this host,
-  whose flow stages run at about two thirds of r14's speed; neither was timed on an
-  idle host. The flow's four threads are kept, since the sign-off build reuses the
+  whose flow stages run at about two thirds of r14's speed. A third, at commit d57f208
+  with nothing else running, passed 10 of 10 in 2,143 s (36 minutes): the flow through
+  placement took 1,902 s, of it 1,000 s in global placement, so CI stays well above
+  the aim of 20 minutes on this host. The flow's four threads are kept, since the sign-off build reuses the
   placement and a thread count of its own would change it.
 - The flow scripts were not given a style pass after the release run, because any
   edit to a stage's script, comments included, makes the next build redo that stage
