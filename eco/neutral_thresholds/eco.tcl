@@ -690,11 +690,6 @@ legalize
 # New nets and start nets whose pins changed get placement estimates, and every other
 # net its extracted parasitics: the start SPEF is read without the changed nets, whose
 # old parasitics lack their new pins (a leaf that gains flops would look too light).
-# Start nets whose pins are unchanged are dont_touch, and so are start cells on none but
-# such nets, so the repair only buffers and sizes along the patch. A start cell on a
-# changed net must stay free, since the resizer cannot buffer in front of a dont_touch pin.
-set held {}
-set changed_cells [dict create]
 set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -702,14 +697,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  if {[dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq [lsort $pins]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  } else {
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
     lappend changed_nets [$net getName]
-    foreach iterm [$net getITerms] {
-      dict set changed_cells [[$iterm getInst] getName] 1
-    }
   }
 }
 # The clocks are defined first, so that the estimate gives clock nets the clock figure.
@@ -726,34 +715,65 @@ if {$::env(ECO_SPEF) ne ""} {
     read_spef -corner $corner $results/start_unchanged.spef
   }
 }
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![dict exists $changed_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+
+# Start nets whose pins are unchanged are dont_touch, and so are start cells on none but
+# such nets and the start cells in kept_size, so the repair only buffers and sizes along
+# the patch. Any other start cell on a changed net must stay free, since the resizer
+# cannot buffer in front of a dont_touch pin.
+set kept_size {}
+proc repair_patch {} {
+  global block before pins_before constraints kept_size
+  set held {}
+  set changed_cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {[dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq [lsort $pins]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    } else {
+      foreach iterm [$net getITerms] {
+        dict set changed_cells [[$iterm getInst] getName] 1
+      }
+    }
   }
-}
-foreach mode {scan_shift func bist} {
-  if {$mode eq "func"} {
-    unset_case_analysis [get_ports test_mode]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && (![dict exists $changed_cells $name] || $name in $kept_size)} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
   }
-  read_sdc $constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  puts "eco: $mode"
-  repair_design -slew_margin 10 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_MARGIN) -verbose
-  foreach corner {slow fast} {
-    puts "eco: $mode $corner setup [format %.1f [sta::worst_slack -max -corner $corner]]\
-      hold [format %.1f [sta::worst_slack -min -corner $corner]]"
+  # Each mode first clears the case analysis that another mode set.
+  foreach mode {scan_shift func bist} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_pins u_control.u_bist.u_select_buffer.u_cell/Y]
+    read_sdc $constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    puts "eco: $mode"
+    repair_design -slew_margin 10 -verbose
+    repair_timing -hold -hold_margin $::env(ECO_MARGIN) -verbose
+    foreach corner {slow fast} {
+      puts "eco: $mode $corner setup [format %.1f [sta::worst_slack -max -corner $corner]]\
+        hold [format %.1f [sta::worst_slack -min -corner $corner]]"
+    }
   }
-}
-foreach object $held {
-  $object setDoNotTouch 0
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
 }
 
 # A start cell that the repair resized stays where it is if its new size overlaps no other
-# start cell and no clock wire on M1 or M2. Otherwise it gets its old size back.
+# start cell and no clock wire on M1 or M2. Otherwise it gets its old size back, and the
+# loads that the patch gave its output go to a new buffer at their centre; the repair
+# then runs again with that cell dont_touch, and sizes the buffer. In run r16 the charged
+# flag's inverter _46250_, with 16 new select loads, kept its size with no buffer, and the
+# slew it left (359 ps at SS on the routed parasitics, against 320) made the hold stage
+# resize the cell, and the legalizer move it.
 set bin 8000
-set occupied [dict create]
 proc occupy {box} {
   global occupied bin
   lassign $box xl yl xh yh
@@ -779,32 +799,93 @@ proc overlaps {box} {
   }
   return 0
 }
-set grown {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  set box [$inst getBBox]
-  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    lappend grown [list $inst $bounds]
-  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    occupy $bounds
+# The loads of a start cell's output that it did not drive in the start layout
+proc added_loads {inst} {
+  global pins_before
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal]} continue
+    set old {}
+    if {[dict exists $pins_before [$net getName]]} {
+      set old [dict get $pins_before [$net getName]]
+    }
+    foreach load [$net getITerms] {
+      set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+      if {[$load isInputSignal] && $pin ni $old} {
+        lappend loads $load
+      }
+    }
   }
+  return $loads
 }
-dict for {name shapes} $clock_wires {
-  foreach box [pin_layer_boxes $shapes] {
-    occupy $box
+set load_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+for {set round 1} {1} {incr round} {
+  repair_patch
+  set occupied [dict create]
+  set grown {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend grown [list $inst $bounds]
+    } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      occupy $bounds
+    }
   }
-}
-foreach entry $grown {
-  lassign $entry inst bounds
-  set name [$inst getName]
-  if {[overlaps $bounds]} {
-    $inst swapMaster [$db findMaster [lindex [dict get $before $name] 1]]
-    puts "eco: start cell $name keeps its size, since [[$inst getMaster] getName] has no room to grow"
-  } else {
-    occupy $bounds
+  dict for {name shapes} $clock_wires {
+    foreach box [pin_layer_boxes $shapes] {
+      occupy $box
+    }
   }
+  set kept {}
+  foreach entry $grown {
+    lassign $entry inst bounds
+    set name [$inst getName]
+    if {[overlaps $bounds]} {
+      $inst swapMaster [$db findMaster [lindex [dict get $before $name] 1]]
+      puts "eco: start cell $name keeps its size, since [[$inst getMaster] getName] has no room to grow"
+      lappend kept $inst
+    } else {
+      occupy $bounds
+    }
+  }
+  if {$kept eq ""} break
+  if {$round == 3} {
+    error "eco: start cells still resized without room after $round repair rounds: [join [lmap i $kept {$i getName}] {, }]"
+  }
+  foreach inst $kept {
+    set name [$inst getName]
+    lappend kept_size $name
+    set loads [added_loads $inst]
+    if {$loads eq ""} {
+      puts "eco: start cell $name has no added loads to move"
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach load $loads {
+      lassign [center [$load getInst]] lx ly
+      set x [expr {$x + $lx}]
+      set y [expr {$y + $ly}]
+      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin eq ""} {
+        error "eco: no pin [[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+      lappend pins $pin
+    }
+    set x [expr {$x / [llength $loads] / double($dbu)}]
+    set y [expr {$y / [llength $loads] / double($dbu)}]
+    set buffer eco_nt_load_buffer_[llength $kept_size]
+    insert_buffer -buffer_cell $load_buffer_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts "eco: [llength $loads] added loads of start cell $name moved to buffer $buffer at\
+      ([format %.1f $x], [format %.1f $y]) um"
+  }
+  legalize
 }
 legalize
 
