@@ -288,7 +288,7 @@ The plan's section for release 1.1, separate thresholds for neutral candidates m
 as an ECO on the 1.0 layout, was reviewed by one reviewer who had no part in it and
 read only the requirements, the plan and the 1.0 specification and interface. The
 reviewer found no fault in the function itself. The faults were in the ECO's
-mechanics and budget. The ECO is runs r15 and r16, and its sign-off run r16.
+mechanics and budget. The ECO is runs r15 to r17, and its sign-off runs r16 and r17.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,8 @@ mechanics and budget. The ECO is runs r15 and r16, and its sign-off run r16.
        rows keep their cells and only have their inputs moved to the selection
        flops, and only new logic is taken from the new netlist.
      - the ECO's own goals in ``signoff/columnar_iso_neutral_thresholds.toml``
-       (cells added at most 500, no start cell moved), run r16
+       (cells added at most 500, no start cell moved): met in run r17, with 491
+       cells added and none moved (run r16 had one start cell moved)
    * - R3
      - The 1.0 layout is filled, so no new cell could be legalized, the fillers
        would count as removed cells, and unchanged M1 and M2 wires over new cells
@@ -362,5 +363,14 @@ A second fault was found by the scan shift simulation of run r16: moving the loa
 the copied thresholds to the selection flops also moved a hold buffer of scan chain 0,
 so the chain broke at ``copy_loose[3]``. Sign-off's equiv holds scan_en at 0 and does
 not see it. The fix: a buffer whose loads are all on the scan chain stays where it is.
-It passed the scan shift simulation on a placed database, and the ECO has not yet been
-routed with it.
+The ECO was routed with it in run r17, whose final netlist passed the scan shift
+simulation on all 16 chains.
+
+A third fault was found by the goals of run r16's sign-off: the patch gave the start
+inverter ``_46250_`` (the charged flag of stage q + 7) 17 new loads, and the patch
+stage's repair, finding no room to size it up, gave it its old size back and did
+nothing else about its slew (359 ps at SS on the routed parasitics, against 320). The
+hold stage then resized it and its legalizer moved it by one site. The fix: such a
+cell's new loads go to a new buffer, and the repair runs again with the cell held.
+Run r17 moved the 17 loads to one buffer, the hold stage resized no start cell, and
+sign-off's ``cells_moved`` was 0.

@@ -258,3 +258,6 @@ What was not done
 - ``make nt-eco`` from an empty build folder was not run: the patch stage's result
   was reused as said above.
 - The ``--release`` run of release 1.1 was not made, since an item is open.
+
+Run r17 (runs/r17_neutral_thresholds_release.rst) goes on from here: it fixes the
+start cell that moved, routes the ECO again with both fixes, and signs it off.

@@ -170,6 +170,17 @@ give are marked with a dash.
      - +7.8 (FF)
      - 0 (0 DRC)
      - 216.00 x 108.00
+   * - r17
+     - 5d60f0b with the release 1.1 patches (eco/neutral_thresholds as committed
+       with the record)
+     - release 1.1 ECO routed again (patch and hold stages from make) and signed
+       off: SIGNOFF PASS, cells_moved 0, every own check passed
+     - 491 added, 151 removed
+     - +24.4
+     - 0
+     - +6.6 (FF)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
@@ -183,6 +194,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r07_scan_shift_hold.rst``, ``r08_first_routed_signoff.rst``,
 ``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``,
 ``r12_chains_trees_branches.rst``, ``r13_eco_signoff.rst``, ``r14_release.rst``,
-``r15_neutral_thresholds_eco.rst``, ``r16_neutral_thresholds_signoff.rst``.
+``r15_neutral_thresholds_eco.rst``, ``r16_neutral_thresholds_signoff.rst``,
+``r17_neutral_thresholds_release.rst``.
 Cells for r12 to r14 are the figure script's count of standard cells without taps,
 fill and decap.

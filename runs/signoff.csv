@@ -19,15 +19,15 @@ columnar_iso_neutral_thresholds,bench_bist_cycles,1287
 columnar_iso_neutral_thresholds,bench_event_interval_cycles,450
 columnar_iso_neutral_thresholds,bench_latency_cycles,407
 columnar_iso_neutral_thresholds,bench_result_gap_cycles,0
-columnar_iso_neutral_thresholds,cell_area_um2,6621.11
+columnar_iso_neutral_thresholds,cell_area_um2,6620.88
 columnar_iso_neutral_thresholds,core_area_um2,21947
 columnar_iso_neutral_thresholds,die_area_um2,23328
 columnar_iso_neutral_thresholds,excepted_endpoints,0
 columnar_iso_neutral_thresholds,exceptions,4
-columnar_iso_neutral_thresholds,hold_slack_ns,0.007832
+columnar_iso_neutral_thresholds,hold_slack_ns,0.006555
 columnar_iso_neutral_thresholds,period_ns,1
-columnar_iso_neutral_thresholds,power_mw,43.2292
-columnar_iso_neutral_thresholds,setup_slack_ns,0.024467
+columnar_iso_neutral_thresholds,power_mw,43.2302
+columnar_iso_neutral_thresholds,setup_slack_ns,0.02442
 columnar_iso_neutral_thresholds,synth_cells,42468
 columnar_iso_neutral_thresholds,timed_endpoints,62321
-columnar_iso_neutral_thresholds,wire_length_um,270322
+columnar_iso_neutral_thresholds,wire_length_um,270330

@@ -80,7 +80,7 @@ nt-eco-patch: eco nt-patch
 	if [ -f $(NT_PATCHED)/6_1_fill.odb ] && [ "$$(cat $(NT_PATCHED)/stamp 2>/dev/null)" = "$$stamp" ]; then \
 		echo "nt-eco-patch: up to date"; exit 0; \
 	fi; \
-	rm -rf $(NT_PATCHED) && mkdir -p $(NT_PATCHED) && \
+	rm -rf $(NT_PATCHED) $(NT_LOGS)/eco_*.log && mkdir -p $(NT_PATCHED) && \
 	$(NT_ECO) openroad -no_init -threads $(ECO_THREADS) -exit $(NT_DIR)/eco.tcl > $(NT_LOGS)/eco_patch.log 2>&1 && \
 	$(call nt_route,$(NT_LOGS)/eco_route,$(NT_ECO)) && \
 	echo $$stamp > $(NT_PATCHED)/stamp
@@ -92,7 +92,7 @@ nt-eco: nt-eco-patch
 		echo "nt-eco: up to date"; exit 0; \
 	fi; \
 	find $(NT_RESULTS) -maxdepth 1 -type f ! -name 'patch.tcl' -delete; \
-	rm -rf $(NT_HOLD) && mkdir -p $(NT_HOLD) && \
+	rm -rf $(NT_HOLD) $(NT_LOGS)/hold_*.log && mkdir -p $(NT_HOLD) && \
 	ECO_STEP=extract $(NT_ECO_HOLD) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl \
 		> $(NT_LOGS)/hold_extract.log 2>&1 && \
 	ECO_STEP=repair $(NT_ECO_HOLD) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl \

@@ -18,7 +18,8 @@ picture is in [runs/layout.png](runs/layout.png). In run r15, `make signoff` of 
 commit 24ee024, with only the release 1.1 make file added, from an empty build folder ended again in SIGNOFF PASS (29 checks) with the 9 own checks
 passing and r14's slacks, in 5 h 27 min on a slower host: flow 3 h 7 min at four
 threads a stage, hold ECO about 1 h 45 min at eight, sign-off and own checks about
-35 min beside the release 1.1 ECO.
+35 min beside the release 1.1 ECO. Release 1.1, a functional ECO on that layout, is
+signed off as well (run r17, section "Release 1.1" below).
 
 ## Targets and results
 
@@ -129,45 +130,44 @@ build/eco/neutral_thresholds/src.
     make nt-signoff         # signoff run on the ECO's layout, the patch proof and the own checks
     make nt-views           # views of release 1.1, with the LEF and stand-alone SDC checks
 
-Release 1.1 is **not signed off**: its sign-off run ends in SIGNOFF OPEN, with one
-row in signoff/pending (run r16). What stands:
+Release 1.1 is **signed off** (run r17): on the ECO's final layout, `make nt-signoff`
+gave SIGNOFF PASS (29 checks) and passed all 12 own checks, and `signoff run
+signoff/columnar_iso_neutral_thresholds.toml --release` gave SIGNOFF PASS (30 checks,
+the figures matching runs/signoff.csv), with signoff/pending empty. What stands:
 
 | Item | Result |
 |---|---|
 | Bench on the patched copy (`make nt-function`, in CI) | lock, design and bench pass, 12 runs; figures 450, 407, 0 and 1,287 cycles, as in release 1.0 |
-| Coverage and mutants on the patched copy | 100% of lines, 99.6% of branches; 29 of 30 and 20 of 20 caught (the survivor is release 1.0's), run r15 |
+| Coverage and mutants on the patched copy | 100% of lines, 99.6% of branches; 29 of 30 and 20 of 20 caught (the survivor is release 1.0's), run r15, and the sign-off run of r17 passed both |
 | Patch between the synthesis netlists | 406 cells, 52 of them flops; proved equal to the 1.1 netlist by ABC, and the proof fails on a patch with bit 50 tied low |
-| ECO on the 1.0 layout (`make nt-eco`, run r16) | patch stage, then release 1.0's hold ECO as a hold stage; 493 cells added (target at most 500), 151 removed, 2 start cells resized; detailed route with no violation |
-| Timing after routing (sign-off, run r16) | setup SS +24.5 ps, hold SS +25.8 ps, hold FF +7.8 ps (release 1.0: +24.1, +25.9, +7.8) |
-| Sign-off run (`make nt-signoff-run`) | SIGNOFF OPEN, 28 passed, open: goals (`cells_moved` 1); frozen 7 of 7, gatesim 24 of 24 on the final netlist, cells added 493 |
-| Own checks on the final netlist (`make nt-signoff`) | patch proof, BIST, four-state (RTL and netlist) and figures pass with their bad inputs; **scan shift fails on chain 0** |
-| Views (`make nt-views`) | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDCs written; the LEF check and the stand-alone SDC comparison pass, and both fail on their bad inputs |
+| ECO on the 1.0 layout (`make nt-eco`, run r17) | patch stage, then release 1.0's hold ECO as a hold stage; 491 cells added (target at most 500), 151 removed, 1 start cell resized in place, none moved; detailed route with no violation |
+| Timing after routing (sign-off, run r17) | setup SS +24.4 ps, hold SS +25.8 ps, hold FF +6.6 ps (release 1.0: +24.1, +25.9, +7.8) |
+| Sign-off run (`make nt-signoff-run`, run r17) | SIGNOFF PASS, 29 passed; frozen 7 of 7, goals 7 of 7 (`cells_added` 491, `cells_moved` 0), gatesim 24 of 24 on the final netlist |
+| Own checks on the final netlist (`make nt-signoff`, run r17) | patch proof, scan shift (16 of 16 chains, 8,282 scan flops), BIST (1,287 cycles), four-state (RTL and netlist) and figures pass, each with its bad input rejected: 12 of 12 |
+| Views (`make nt-views`, run r17) | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDCs written from the layout of r17; the LEF check and the stand-alone SDC comparison pass, and both fail on their bad inputs |
 
-Open, with the reason:
-- Scan chain 0 of the routed layout is broken: the patch step moved a hold buffer of the
-  chain, on the QN of `copy_loose[3]`, with the functional loads of the copied
-  thresholds to the selection flops. Sign-off's equiv holds scan_en at 0 and does not
-  see it; the scan shift simulation does. eco.tcl now leaves buffers that only feed the
-  chain in place, and a patch step with that fix passed the scan shift simulation on
-  its placed database (16 of 16 chains), but the ECO was not routed again with it.
-- `cells_moved` is 1 against the ECO's target of 0 (signoff/pending). The start
-  inverter `_46250_` was resized from INVx1 to INVx2 by the hold stage's slew repair
-  and shifted one site (0.054 um) by the legalizer. The hold stage is release 1.0's
-  script, which has no rule that keeps a resized start cell in place; the patch stage
-  has one. An ECO step that puts the cell back was not written.
-- Because of these two items, the `--release` run of release 1.1 was not made, and the
-  views of run r16, written from the layout with the broken chain, are not for
-  hand-off.
-- The patch stage's routed database of run r16 was made before the ECO target was split
-  into its two stages, from the same inputs; it was moved into the patch stage's folder
-  rather than routed again, and `make nt-eco` from an empty build folder was not run.
+Not done, and notes:
+- `make nt-eco` ran both stages from make in run r17, but on a build folder that held
+  release 1.0's layout and both synthesis netlists; it was not run from an empty build
+  folder, which rebuilds release 1.0 first (`make signoff` took 5 h 27 min in run r15).
 - The read multiplexer is copied whole into the patch, since no net of the old one has
   the function that the new one needs.
+- The input hold at FF is +6.6 ps in release 1.1 against +7.8 in release 1.0 (worst
+  path from `axi_rst_n`); the integration notes' port figures are release 1.0's, and
+  the chip top reads release 1.1's from its views.
+
+Run r16 found two faults of the ECO script, both fixed and routed in r17: the patch
+moved a hold buffer of scan chain 0 with the functional loads of the copied thresholds
+(the chain broke; sign-off's equiv holds scan_en at 0 and does not see it, the own scan
+shift simulation did), and a start inverter that the patch gave 17 new loads kept its
+size without a buffer, so the hold stage resized it and its legalizer moved it by one
+site.
 
 The pictures of release 1.1 are [runs/layout_1_1.png](runs/layout_1_1.png) (routed)
-and [runs/eco_cells_1_1.png](runs/eco_cells_1_1.png) (the 493 added cells in green over
-the placement). The records of the ECO are runs/r15_neutral_thresholds_eco.rst and
-runs/r16_neutral_thresholds_signoff.rst.
+and [runs/eco_cells_1_1.png](runs/eco_cells_1_1.png) (the 491 added cells in green over
+the placement), both from run r17. The records of the ECO are
+runs/r15_neutral_thresholds_eco.rst, runs/r16_neutral_thresholds_signoff.rst and
+runs/r17_neutral_thresholds_release.rst.
 
 ## RTL freeze
 
