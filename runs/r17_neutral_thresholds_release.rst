@@ -108,8 +108,13 @@ with ``cells_added`` 491 (at most 500) and ``cells_moved`` 0 (at most 0). The on
 resized start cell is ``_59305_``, which the patch stage's repair sized up in place
 (as in r16). Slack: setup +24.4 ps at SS (release 1.0: +24.1), hold +25.8 ps at SS
 and +6.6 ps at FF (release 1.0: +25.9 and +7.8). The worst hold path at FF now runs
-from the input ``axi_rst_n`` to ``u_control.u_axi_slave.area[1][62]``, a path that the
-ECO did not touch at its ends; r16 gave +7.8 ps. Power, 43.23 mW, is an estimate on the
+from the input ``axi_rst_n`` to ``u_control.u_axi_slave.area[1][62]``, a start flop;
+r16 gave +7.8 ps. A timing session of our own at FF (func.sdc on the final
+database and SPEF, which does not reproduce sign-off's slack on this input, so only the
+difference is read) shows the input buffer of ``axi_rst_n`` driving 73 loads against
+98 in release 1.0, since gates that the patch removed hung on it, and the path's data
+arriving 4.1 ps earlier (48.8 against 52.9 ps). Why it lost 1.2 ps against r16, whose
+patch removed the same gates, was not traced. Power, 43.23 mW, is an estimate on the
 abstract SRAM model. The figures were recorded in runs/signoff.csv.
 
 Own checks on the final netlist
