@@ -181,9 +181,17 @@ With the figures recorded, ``signoff run signoff/columnar_iso_neutral_thresholds
 
 so release 1.1 is signed off at the release bars, with signoff/pending empty.
 
+CI
+--
+
+A dry run from a clean clone of commit fa1f6fc (this run's sign-off commit) with an
+empty home folder and CI=true passed 10 of 10 in 1,898 s (32 min), the flow through
+placement taking 1,689 s, with nothing else running on the host.
+
 What was not done
 -----------------
 
 - ``make nt-eco`` ran both stages from make, but on the build folder of r15 and r16,
   with release 1.0's layout and the synthesis netlists reused; it was not run from an
   empty build folder.
+- CI stays above the aim of 20 minutes on this host.

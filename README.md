@@ -106,7 +106,9 @@ Open items, none of which fails a limit:
   whose flow stages run at about two thirds of r14's speed. A third, at commit d57f208
   with nothing else running, passed 10 of 10 in 2,143 s (36 minutes): the flow through
   placement took 1,902 s, of it 1,000 s in global placement, so CI stays well above
-  the aim of 20 minutes on this host. The flow's four threads are kept, since the sign-off build reuses the
+  the aim of 20 minutes on this host. At commit fa1f6fc, which signs off release 1.1,
+  a dry run from a clean clone with an empty home folder passed 10 of 10 in 1,898 s
+  (32 minutes; flow through placement 1,689 s), with nothing else running. The flow's four threads are kept, since the sign-off build reuses the
   placement and a thread count of its own would change it.
 - The flow scripts were not given a style pass after the release run, because any
   edit to a stage's script, comments included, makes the next build redo that stage
