@@ -9,9 +9,10 @@ PLACED = $(FLOW_RESULTS)/3_place.odb
 include flow/flow.mk
 include tests/checks.mk
 include eco/neutral_thresholds/eco.mk
+include flow/clock_tree/clock_tree.mk
 
 .PHONY: views-sdc views-sdc-bad
-.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff sram-view signoff-run figures figures-bad views views-write views-bad eco layout-image
+.PHONY: ci function flow-ci early floorplan-check floorplan-check-bad cases signoff signoff-1-0 sram-view signoff-run figures figures-bad views views-write views-bad eco layout-image
 
 # Test command of the project, run by continuous integration. Three groups run side by
 # side, each with its own build folder: the 1.0 bench with coverage and mutants; the 1.1
@@ -91,11 +92,15 @@ floorplan-check-bad: flow-ci
 	grep -q '^FAIL  channels' build/check/bad.log
 	grep -q '^FAIL  frozen_outline' build/check/bad.log
 
-# The SRAM view that sign-off reads, written from the kit's at each run.
+# The SRAM view that sign-off reads, written from the kit's at each run. make signoff writes
+# it once and sets SRAM_VIEW_WRITTEN for the release chains that run side by side, so that
+# their own sign-off runs don't write it again while another reads it.
 sram-view:
+ifeq ($(SRAM_VIEW_WRITTEN),)
 	@mkdir -p build/sram
 	python3 flow/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib build/sram/fakeregfile_64x64.lib.$$$$ \
 		&& mv -f build/sram/fakeregfile_64x64.lib.$$$$ build/sram/fakeregfile_64x64.lib
+endif
 
 # Bench cases from the reference model.
 cases:
@@ -103,41 +108,45 @@ cases:
 
 # Hold ECO on the routed block, as its own flow variant: extraction, the repair at both
 # corners, and each route attempt in a session of its own. It is redone when the routed
-# block, the script or the constraints change.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/columnar_iso/eco
-ECO_INPUTS = $(FLOW_RESULTS)/stamps/finish flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
+# block, the script or the constraints change. ECO_SOURCE and ECO_VARIANT name another
+# routed block and the variant of its ECO.
+ECO_SOURCE = $(FLOW_RESULTS)
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/columnar_iso/$(ECO_VARIANT)
+ECO_INPUTS = $(ECO_SOURCE)/stamps/finish flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
 # Hold margin in ps, for the wires of the changed nets, which are routed after the repair.
 ECO_MARGIN = 8
 ECO_THREADS = 8
 ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
-	ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_IN=$(ECO_SOURCE)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl
 
 eco: finish
-	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/columnar_iso/eco $(FLOW_WORK)/reports/asap7/columnar_iso/eco
+	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/columnar_iso/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/columnar_iso/$(ECO_VARIANT)
 	@stamp=$$(echo $(ECO_MARGIN) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/stamp 2>/dev/null)" = "$$stamp" ]; then \
 		echo "eco: up to date"; exit 0; \
 	fi; \
 	rm -f $(ECO_RESULTS)/*; \
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
-	ECO_STEP=extract $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_extract.log 2>&1 && \
-	ECO_STEP=repair $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_repair.log 2>&1 && \
+	cp $(ECO_SOURCE)/5_route.sdc $(ECO_SOURCE)/6_1_fill.sdc $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/ && \
+	ECO_STEP=extract $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/$(ECO_VARIANT)/eco_extract.log 2>&1 && \
+	ECO_STEP=repair $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/$(ECO_VARIANT)/eco_repair.log 2>&1 && \
 	for attempt in 1 2 3 4 5 6; do \
-		ECO_STEP=route $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/eco/eco_route_$$attempt.log 2>&1; \
+		ECO_STEP=route $(ECO) > $(FLOW_WORK)/logs/asap7/columnar_iso/$(ECO_VARIANT)/eco_route_$$attempt.log 2>&1; \
 		code=$$?; \
 		if [ $$code -eq 0 ]; then break; fi; \
 		if [ $$code -ne 3 ] || [ $$attempt -eq 6 ]; then echo "eco: route failed, see eco_route_$$attempt.log"; exit 1; fi; \
 	done && \
-	$(MAKE) --no-print-directory flow-do-6_final.sdc flow-do-6_report flow-do-gds FLOW_VARIANT=eco && \
+	$(MAKE) --no-print-directory flow-do-6_final.sdc flow-do-6_report flow-do-gds FLOW_VARIANT=$(ECO_VARIANT) && \
 	echo $$stamp > $(ECO_RESULTS)/stamp
 
-# Full sign-off, outside CI: the flow from a clean checkout to GDS, the sign-off command
-# and the project's own checks on the final database. signoff/pending lists what is open.
+# Sign-off of release 1.0 alone, outside CI: the flow from a clean checkout to GDS, the
+# sign-off command and the project's own checks on the final database. signoff/pending
+# lists what is open.
 FINAL = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = signoff-run scan-sim scan-sim-bad bist-sim bist-sim-bad four-state four-state-bad figures figures-bad
 
-signoff: eco
+signoff-1-0: eco
 	@rm -f build/signoff/results.txt
 	@mkdir -p build/signoff
 	@for check in $(SIGNOFF_CHECKS); do \
@@ -150,6 +159,48 @@ signoff: eco
 	@cat build/signoff/results.txt
 	@echo "signoff: $$(grep -c '^pass' build/signoff/results.txt) passed, $$(grep -c '^fail' build/signoff/results.txt) failed"
 	@! grep -q '^fail' build/signoff/results.txt
+
+# Every release from a clean checkout, outside CI: release 1.0 and then release 1.1's ECO on
+# its layout, and beside them release 1.2, which needs only release 1.1's synthesis. Release
+# 1.1 is not tried without the layout of release 1.0. Each release keeps its own result
+# lines, and the summary follows once both chains have ended.
+RELEASES = build/releases
+RELEASE_RESULTS = 1.0:build/signoff/results.txt 1.1:$(NT_WORK)/signoff/results.txt \
+	1.2:$(CT_WORK)/signoff/results.txt
+
+# The SRAM view and release 1.1's copies are shared, so they are made before the chains start
+# and not again in them. -o holds only at a chain's top level, and the sign-off runs' own
+# make calls want the SRAM view again, so SRAM_VIEW_WRITTEN holds that one.
+RELEASE_MAKE = $(MAKE) --no-print-directory -o nt-source -o nt-synth SRAM_VIEW_WRITTEN=1
+
+# $(call release,NAME,TARGET): TARGET into the log of release NAME, and its result line
+release = if $(RELEASE_MAKE) $(2) >> $(RELEASES)/$(1).log 2>&1; \
+	then echo "pass release $(1)"; else echo "fail release $(1)"; fi > $(RELEASES)/$(1).result
+
+signoff: sram-view nt-source nt-synth
+	@rm -rf $(RELEASES)
+	@for pair in $(RELEASE_RESULTS); do rm -f $${pair#*:}; done
+	@mkdir -p $(RELEASES)
+	@echo "signoff: release 1.0 then 1.1, and release 1.2 beside them; logs in $(RELEASES)"
+	@( if $(RELEASE_MAKE) eco > $(RELEASES)/1.0.log 2>&1; then \
+		$(call release,1.0,signoff-1-0); \
+		$(call release,1.1,nt-signoff); \
+	else \
+		echo "fail release 1.0 (no layout)" > $(RELEASES)/1.0.result; \
+		echo "fail release 1.1 (no layout of release 1.0)" > $(RELEASES)/1.1.result; \
+	fi ) & first=$$!; \
+	( $(call release,1.2,ct-signoff) ) & second=$$!; \
+	wait $$first; wait $$second
+	@for pair in $(RELEASE_RESULTS); do \
+		echo "===== release $${pair%%:*}"; \
+		cat $${pair#*:} 2>/dev/null || echo "no result lines"; \
+	done
+	@for name in 1.0 1.1 1.2; do \
+		cat $(RELEASES)/$$name.result 2>/dev/null || echo "fail release $$name (no result)"; \
+	done > $(RELEASES)/results.txt
+	@cat $(RELEASES)/results.txt
+	@echo "signoff: $$(grep -c '^pass' $(RELEASES)/results.txt) of 3 releases passed"
+	@! grep -q '^fail' $(RELEASES)/results.txt
 
 # SIGNOFF OPEN, with every miss listed in signoff/pending, exits 0. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
@@ -211,14 +262,15 @@ views-write:
 
 # The LEF check must fail on a copy of the abstract with vtx_data[0] and vtx_data[1]
 # swapped.
+VIEWS_CHECK = build/check
 views-bad:
-	@mkdir -p build/check
+	@mkdir -p $(VIEWS_CHECK)
 	sed -e 's/^\(  PIN\|  END\) vtx_data\[0\]$$/\1 swapped/' \
 		-e 's/^\(  PIN\|  END\) vtx_data\[1\]$$/\1 vtx_data[0]/' \
 		-e 's/^\(  PIN\|  END\) swapped$$/\1 vtx_data[1]/' \
-		$(VIEWS)/columnar_iso.lef > build/check/bad.lef
-	tclsh flow/check_lef.tcl build/check/bad.lef > build/check/bad_lef.log; test $$? -eq 1
-	grep -q "^FAIL  north_order: position 66 from the west holds 'vtx_data\[1\]'" build/check/bad_lef.log
+		$(VIEWS)/columnar_iso.lef > $(VIEWS_CHECK)/bad.lef
+	tclsh flow/check_lef.tcl $(VIEWS_CHECK)/bad.lef > $(VIEWS_CHECK)/bad_lef.log; test $$? -eq 1
+	grep -q "^FAIL  north_order: position 66 from the west holds 'vtx_data\[1\]'" $(VIEWS_CHECK)/bad_lef.log
 
 # The stand-alone SDCs in a plain OpenSTA session: each must read without a warning and,
 # with the netlist view and SPEF, give the worst slacks, overall and at the ports, that

@@ -7,6 +7,11 @@ stage: each stage up to it whose hash matches its stamp has its inputs dated bac
 epoch, so that a fresh checkout reruns nothing, and the first one that differs is removed with
 every later stage. Stages after the one asked for are left alone. 'record' runs after the flow
 and stamps each stage that has its result.
+
+A variant other than base runs only the flow's do- targets, which never look at dates. Its
+inputs are left undated, and a stage whose result is missing is redone with every later one.
+The settings that such a variant gives on the flow's command line are hashed with the stage
+that first reads them.
 """
 import glob
 import hashlib
@@ -29,23 +34,44 @@ FILES = {
     "route": [],
     "finish": ["flow/final_report.tcl"],
 }
+# Release 1.2 starts from a copy of release 1.1's synthesis, whose stamp holds the hash of
+# its RTL and settings, and replaces three of release 1.0's hooks. {results} is the folder of
+# every variant's results.
+CLOCK_TREE_FILES = dict(FILES)
+CLOCK_TREE_FILES.update({
+    "synth": ["{results}/neutral_thresholds/stamp"],
+    "place": FILES["place"] + ["flow/clock_tree/plan.tcl"],
+    "cts": ["flow/clock_tree/build.tcl", "flow/clock_tree/post_cts.tcl", "flow/clock_tree/branches.tcl", "constraints/*.sdc",
+            "/opt/signoff/sdc.tcl"],
+})
+VARIANTS = {"base": FILES, "clock_tree": CLOCK_TREE_FILES}
+# Settings on a variant's flow command line, by the stage that first reads them
+SETTING_STAGE = {"NUM_CORES": "floorplan", "POST_GLOBAL_PLACE_TCL": "place", "PRE_CTS_TCL": "cts",
+                 "POST_CTS_TCL": "cts"}
 # Sections of flow/config.mk, by their heading comment
 SECTIONS = {"sources": "synth", "SRAM views": "synth", "libraries and corners": "synth",
             "synthesis": "synth", "floorplan, macros, pins and power grid": "floorplan",
             "placement": "place", "clock tree": "cts", "routing": "route", "finish": "finish"}
 
 
-def input_files(stage):
-    paths = []
-    for pattern in FILES[stage]:
+# Each file is hashed under its name in the checkout or in the results, so that a build of
+# the same commit elsewhere matches.
+def input_files(stage, variant="base", results=""):
+    every_variant = os.path.dirname(os.path.abspath(results))
+    files = []
+    for pattern in VARIANTS[variant][stage]:
+        in_results = pattern.startswith("{results}")
+        pattern = pattern.format(results=every_variant)
         found = sorted(glob.glob(pattern if os.path.isabs(pattern) else os.path.join(ROOT, pattern)))
         if not found:
             sys.exit(f"stages: no file matches {pattern}")
-        paths += found
-    return paths
+        for path in found:
+            name = "{results}" + path[len(every_variant):] if in_results else path.replace(ROOT, "")
+            files.append((name, path))
+    return files
 
 
-def config_text():
+def config_text(settings=()):
     text = {stage: [] for stage in STAGES}
     stage = "synth"
     with open(os.path.join(ROOT, "flow/config.mk")) as config:
@@ -56,18 +82,23 @@ def config_text():
             text[stage].append(line)
     with open(os.path.join(ROOT, "flow/flow.mk")) as flow:
         text["synth"] += [line for line in flow if line.startswith("FLOW_DONT_USE")]
+    for setting in settings:
+        name, _, value = setting.partition("=")
+        if name not in SETTING_STAGE:
+            sys.exit(f"stages: no stage reads the setting {name}")
+        text[SETTING_STAGE[name]].append(f"{name} = {value.replace(ROOT, '')}\n")
     return {stage: "".join(lines) for stage, lines in text.items()}
 
 
-def stage_hashes():
-    config = config_text()
+def stage_hashes(last, variant="base", settings=(), results=""):
+    config = config_text(settings)
     hashes = {}
     previous = ""
-    for stage in STAGES:
+    for stage in STAGES[:STAGES.index(last) + 1]:
         digest = hashlib.sha256(previous.encode())
         digest.update(config[stage].encode())
-        for path in input_files(stage):
-            digest.update(path.replace(ROOT, "").encode())
+        for name, path in input_files(stage, variant, results):
+            digest.update(name.encode())
             with open(path, "rb") as handle:
                 digest.update(handle.read())
         previous = digest.hexdigest()
@@ -87,13 +118,17 @@ def read_stamp(results, stage):
         return None
 
 
-def prepare(results, last):
-    hashes = stage_hashes()
+def prepare(results, last, variant="base", settings=()):
+    hashes = stage_hashes(last, variant, settings, results)
+    dated = variant == "base"
     for index, stage in enumerate(STAGES[:STAGES.index(last) + 1]):
-        if read_stamp(results, stage) == hashes[stage]:
-            for path in input_files(stage):
+        matches = read_stamp(results, stage) == hashes[stage]
+        if matches and dated:
+            for name, path in input_files(stage, variant, results):
                 if path.startswith(ROOT):
                     os.utime(path, (0, 0))
+            continue
+        if matches and os.path.isfile(os.path.join(results, RESULT[stage])):
             continue
         removed = 0
         for later in STAGES[index:]:
@@ -110,8 +145,8 @@ def prepare(results, last):
     print(f"stages: every stage up to {last} matches its inputs")
 
 
-def record(results, last):
-    hashes = stage_hashes()
+def record(results, last, variant="base", settings=()):
+    hashes = stage_hashes(last, variant, settings, results)
     os.makedirs(os.path.join(results, "stamps"), exist_ok=True)
     for stage in STAGES[:STAGES.index(last) + 1]:
         if not os.path.isfile(os.path.join(results, RESULT[stage])):
@@ -122,12 +157,15 @@ def record(results, last):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("prepare", "record"):
-        sys.exit("usage: stages.py prepare|record RESULTS STAGE")
+    if len(sys.argv) < 4 or sys.argv[1] not in ("prepare", "record") or sys.argv[3] not in STAGES:
+        sys.exit("usage: stages.py prepare|record RESULTS STAGE [VARIANT [NAME=VALUE ...]]")
+    variant = sys.argv[4] if len(sys.argv) > 4 else "base"
+    if variant not in VARIANTS:
+        sys.exit(f"stages: no input table for the variant {variant}")
     if sys.argv[1] == "prepare":
-        prepare(sys.argv[2], sys.argv[3])
+        prepare(sys.argv[2], sys.argv[3], variant, sys.argv[5:])
     else:
-        record(sys.argv[2], sys.argv[3])
+        record(sys.argv[2], sys.argv[3], variant, sys.argv[5:])
 
 
 if __name__ == "__main__":
