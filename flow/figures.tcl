@@ -1,7 +1,8 @@
 # Targets that sign-off does not measure: SLVT share, utilization, and clock insertion
 # delay and skew per clock, at one corner per session.
 # Environment: FIGURES_ODB, FIGURES_SPEF, FIGURES_CORNER (slow or fast), FIGURES_OUT,
-# FIGURES_BAD=1 to damage the database in memory first.
+# FIGURES_BAD=1 to damage the database in memory first, FIGURES_CLOCK_TREE=1 to judge
+# release 1.2's clock tree targets as well, and FIGURES_BAD=2 to damage one gate copy.
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(FIGURES_CORNER)
@@ -9,6 +10,11 @@ set tag [dict get {slow SS fast FF} $corner]
 set failed 0
 set passed 0
 set out [open $::env(FIGURES_OUT) w]
+set bad [expr {[info exists ::env(FIGURES_BAD)] ? $::env(FIGURES_BAD) : 0}]
+set clock_tree [expr {[info exists ::env(FIGURES_CLOCK_TREE)] && $::env(FIGURES_CLOCK_TREE) == 1}]
+if {$bad == 2 && !$clock_tree} {
+  error "FIGURES_BAD=2 damages a gate copy for the per-tap check, which needs FIGURES_CLOCK_TREE=1"
+}
 
 proc judge {name ok text} {
   global failed passed out
@@ -33,7 +39,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # damaged copy for the check's own test
-if {[info exists ::env(FIGURES_BAD)] && $::env(FIGURES_BAD) == 1} {
+if {$bad == 1} {
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
@@ -169,6 +175,157 @@ foreach bterm [$block getBTerms] {
 }
 set port_registers [lsort -unique [string map {\\ ""} $port_registers]]
 
+# Leaf branches of release 1.2's clk tree
+# A register's branch is the driver of its clock net, a clock_leaf_* buffer or a clock
+# gate copy, and its tap is the first clock_tap_* above that driver through buffers and
+# delay cells. Registers that cannot be placed so are counted by cause.
+proc trace_taps {} {
+  set branches [dict create]
+  set tap_of [dict create]
+  set free [dict create]
+  set causes [dict create]
+  set untraced [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set driver NULL
+    if {[$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+      dict incr untraced "the clock pin [get_full_name $pin] has no driver"
+      continue
+    }
+    set leaf [$driver getInst]
+    set name [$leaf getName]
+    set label [string map {\\ ""} $name]
+    if {![dict exists $tap_of $name] && ![dict exists $causes $name]} {
+      set master [[$leaf getMaster] getName]
+      set gate [string match ICG* $master]
+      if {!$gate && ![string match clock_leaf_* $name]} {
+        dict set causes $name "$label ($master) drives registers and is neither a clock_leaf_* buffer nor a clock gate"
+      } else {
+        set input [$leaf findITerm [expr {$gate ? "CLK" : "A"}]]
+        set tap ""
+        set stop "a chain of more than 64 buffers"
+        for {set step 0} {$step < 64} {incr step} {
+          set net [$input getNet]
+          set above NULL
+          if {$net ne "NULL"} {
+            set above [$net getFirstOutput]
+          }
+          if {$above eq "NULL"} {
+            set stop [expr {$net eq "NULL" ? "an unconnected clock input" : "the net [$net getName], which no cell drives"}]
+            break
+          }
+          set inst [$above getInst]
+          if {[string match clock_tap_* [$inst getName]]} {
+            set tap [$inst getName]
+            break
+          }
+          if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set stop "[string map {\\ ""} [$inst getName]] ([[$inst getMaster] getName])"
+            break
+          }
+          set input [$inst findITerm A]
+        }
+        if {$tap eq ""} {
+          dict set causes $name "no clock_tap_* above $label, the trace ends at $stop"
+        } else {
+          dict set tap_of $name $tap
+          dict set free $name [expr {!$gate}]
+        }
+      }
+    }
+    if {[dict exists $tap_of $name]} {
+      dict lappend branches $name $pin
+    } else {
+      dict incr untraced [dict get $causes $name]
+    }
+  }
+  return [dict create branches $branches tap $tap_of free $free untraced $untraced]
+}
+
+# Mean arrival of a tap's free registers, or of all its registers when it has no free
+# branch, with the count and whether they are free
+proc tap_reference {trace tap} {
+  set free_pins {}
+  set all_pins {}
+  dict for {leaf pins} [dict get $trace branches] {
+    if {[dict get $trace tap $leaf] ne $tap} continue
+    lappend all_pins {*}$pins
+    if {[dict get $trace free $leaf]} {
+      lappend free_pins {*}$pins
+    }
+  }
+  if {[llength $free_pins]} {
+    return [list [lindex [arrival_figures $free_pins] 2] [llength $free_pins] 1]
+  }
+  return [list [lindex [arrival_figures $all_pins] 2] [llength $all_pins] 0]
+}
+
+proc branch_offset {trace tap pins} {
+  return [expr {[lindex [arrival_figures $pins] 2] - [lindex [tap_reference $trace $tap] 0]}]
+}
+
+# Damaged gate copy for the per-tap check's own test
+# Delay cells go ahead of the copy's clock pin one at a time until its branch is 15 ps late
+# on its tap, and the last one takes the fastest size that gets there, so that the branch
+# moves little further whatever the corner's delays. The copy with the most room below the
+# block's latest register is taken, to keep the skew figure where it was.
+if {$bad == 2} {
+  set trace [trace_taps]
+  set latest [lindex [arrival_figures [concat {*}[dict values [dict get $trace branches]]]] 3]
+  set copy ""
+  dict for {leaf pins} [dict get $trace branches] {
+    if {[dict get $trace free $leaf]} continue
+    set room [expr {$latest - [lindex [arrival_figures $pins] 3]}]
+    if {$copy eq "" || $room > $most_room} {
+      set copy $leaf
+      set most_room $room
+    }
+  }
+  if {$copy eq ""} {
+    error "FIGURES_BAD=2: no clock gate copy under a clock_tap_* to damage"
+  }
+  set tap [dict get $trace tap $copy]
+  set pins [dict get $trace branches $copy]
+  set clock_pin [[$block findInst $copy] findITerm CLK]
+  lassign [[$block findInst $copy] getLocation] x y
+  set sizes {}
+  foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    set master [$db findMaster ${size}_ASAP7_75t_SL]
+    if {$master ne "NULL"} {
+      lappend sizes $master
+    }
+  }
+  set index 0
+  while {[branch_offset $trace $tap $pins] <= 15.0} {
+    if {$index == 12} {
+      error "FIGURES_BAD=2: twelve delay cells did not make [string map {\\ ""} $copy] 15 ps late"
+    }
+    set buffer [odb::dbInst_create $block [lindex $sizes end] bad_tap_delay_$index]
+    set net [odb::dbNet_create $block bad_tap_delay_$index]
+    set previous [$clock_pin getNet]
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[branch_offset $trace $tap $pins] > 15.0} {
+      foreach master $sizes {
+        $buffer swapMaster $master
+        if {[branch_offset $trace $tap $pins] > 15.0} break
+      }
+    }
+    incr index
+  }
+  puts [format "FIGURES_BAD=2: %s under %s has %s ahead of its clock pin, the last a %s, and is %+.1f ps from its tap" \
+    [string map {\\ ""} $copy] $tap [expr {$index == 1 ? "one delay cell" : "$index delay cells"}] \
+    [[$buffer getMaster] getName] [branch_offset $trace $tap $pins]]
+}
+
 foreach clock {clk axi_clk} {
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
   if {$clock eq "clk"} {
@@ -242,20 +399,93 @@ puts [format "INFO  gated_offset  %d gates, widest %+.1f ps" [dict size $gate_pi
 
 # The clock tree's own targets, from the floorplan (plan, section "Clock tree"). They
 # are reported against the figures here and judged by the timing that they serve.
+# Release 1.2's tree is built to them, so with FIGURES_CLOCK_TREE=1 insertion and skew
+# are judged as well, and the block-wide gated figure stays a report.
 set registers [concat $free_pins {*}[dict values $gate_pins]]
 lassign [arrival_figures $registers] count low mean high
 lassign [dict get {slow {300 40 10} fast {190 25 10}} $corner] insertion_target skew_target offset_target
-foreach {name value target} [list insertion $mean $insertion_target skew [expr {$high - $low}] $skew_target \
-    gated_offset [expr {abs($widest)}] $offset_target] {
+set tree_figures [list insertion $mean $insertion_target skew [expr {$high - $low}] $skew_target \
+    gated_offset [expr {abs($widest)}] $offset_target]
+if {$clock_tree} {
+  judge clock_insertion [expr {$mean <= $insertion_target}] \
+    [format "mean of %d clk registers %.1f ps; limit %d ps" $count $mean $insertion_target]
+  judge clock_skew [expr {$high - $low <= $skew_target}] \
+    [format "%.1f ps over %d clk registers, %.1f to %.1f ps; limit %d ps" [expr {$high - $low}] $count $low $high $skew_target]
+  set tree_figures [lrange $tree_figures 6 end]
+}
+foreach {name value target} $tree_figures {
   set state [expr {$value <= $target ? "within" : "over"}]
   puts $out [format "INFO\tclock_tree_%s\t%.1f ps against the target of %d ps (%s)" $name $value $target $state]
   puts [format "INFO  clock_tree_%s  %.1f ps, target %d ps, %s" $name $value $target $state]
+}
+
+# Leaf branches against their own tap
+if {$clock_tree} {
+  set trace [trace_taps]
+  set taps [dict create]
+  dict for {leaf tap} [dict get $trace tap] {
+    dict lappend taps $tap $leaf
+  }
+  set traced [llength [concat {*}[dict values [dict get $trace branches]]]]
+  set worst ""
+  foreach tap [lsort -dictionary [dict keys $taps]] {
+    lassign [tap_reference $trace $tap] reference count has_free
+    set widest ""
+    foreach leaf [dict get $taps $tap] {
+      set offset [expr {[lindex [arrival_figures [dict get $trace branches $leaf]] 2] - $reference}]
+      if {$widest eq "" || abs($offset) > abs($widest_offset)} {
+        set widest $leaf
+        set widest_offset $offset
+      }
+    }
+    if {$worst eq "" || abs($widest_offset) > abs($worst_offset)} {
+      set worst $widest
+      set worst_offset $widest_offset
+      set worst_tap $tap
+      set worst_basis [expr {$has_free ? "its tap's free mean" : "the mean of its tap"}]
+    }
+    if {$has_free} {
+      set basis [format "free mean %.1f ps over %d registers" $reference $count]
+    } else {
+      set basis [format "no free registers, so its branches are held to the mean of all its %d registers, %.1f ps" $count $reference]
+    }
+    set text [format "%s: %s; %d branches, widest %s at %+.1f ps" $tap $basis [llength [dict get $taps $tap]] \
+      [string map {\\ ""} $widest] $widest_offset]
+    puts $out "INFO\ttap\t$text"
+    puts "INFO  tap  $text"
+  }
+  set untraced [tcl::mathop::+ 0 {*}[dict values [dict get $trace untraced]]]
+  dict for {cause number} [dict get $trace untraced] {
+    puts $out "INFO\tuntraced\t$number registers: $cause"
+  }
+  if {$untraced} {
+    set first [lindex [dict keys [dict get $trace untraced]] 0]
+    judge tap_branches 0 [format "cannot run: %d of %d clk registers are not on a leaf branch under a clock_tap_* (%d causes in the untraced lines), first: %s" \
+      $untraced [expr {$traced + $untraced}] [dict size [dict get $trace untraced]] $first]
+  } elseif {$worst eq ""} {
+    judge tap_branches 0 "cannot run: no clk register outside the SRAMs to trace"
+  } else {
+    judge tap_branches [expr {abs($worst_offset) <= $offset_target}] [format "worst branch %s under %s at %+.1f ps from %s, %d branches under %d taps; limit %d ps" \
+      [string map {\\ ""} $worst] $worst_tap $worst_offset $worst_basis [dict size [dict get $trace branches]] [dict size $taps] $offset_target]
+  }
 }
 
 # The two trees are matched so that paths between the domains see little skew. The bar is
 # 5% of the clk period, the share that sign-off allows between registers at ports.
 set difference [expr {$latency(axi_clk) - $latency(clk)}]
 judge clock_match [expr {abs($difference) <= 50.0}] [format "axi_clk mean insertion %+.1f ps from clk's; limit 50 ps" $difference]
+
+# Release 1.2 matches axi_clk to clk within 10 ps at SS and only reports the offset at FF.
+# The 50 ps bar above stays judged at both corners beside it, so that FF keeps a limit.
+if {$clock_tree} {
+  set text [format "axi_clk mean insertion %+.1f ps from clk's" $difference]
+  if {$corner eq "slow"} {
+    judge axi_clk_match [expr {abs($difference) <= 10.0}] "$text; limit 10 ps at SS"
+  } else {
+    puts $out "INFO\taxi_clk_match\t$text; no limit at FF"
+    puts "INFO  axi_clk_match  $text"
+  }
+}
 
 puts $out "SUMMARY\t$corner\t$passed passed, $failed failed"
 close $out
