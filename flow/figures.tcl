@@ -412,6 +412,24 @@ if {$clock_tree} {
   judge clock_skew [expr {$high - $low <= $skew_target}] \
     [format "%.1f ps over %d clk registers, %.1f to %.1f ps; limit %d ps" [expr {$high - $low}] $count $low $high $skew_target]
   set tree_figures [lrange $tree_figures 6 end]
+
+  # Latest register and the cells on its clock path, from the port
+  set latest ""
+  foreach pin $registers {
+    if {[get_property $pin arrival_max_rise] == $high} {
+      set latest $pin
+      break
+    }
+  }
+  set stages {}
+  set net [[sta::sta_to_db_pin $latest] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set stages [linsert $stages 0 "[string map {\\ ""} [$inst getName]] ([[$inst getMaster] getName])"]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  puts $out [format "INFO\tlatest_register\t%s at %.1f ps, %d cells from the pin: %s" [get_full_name $latest] $high [llength $stages] [join $stages ", "]]
 }
 foreach {name value target} $tree_figures {
   set state [expr {$value <= $target ? "within" : "over"}]
