@@ -322,10 +322,12 @@ part within the share of the limit left to the chip.
    * - Power of the 17 SRAMs within it
      - 27.7 mW
 
-The kit's SRAM model is abstract and typical only, and the IR-drop analysis counts
-each SRAM at the specification's 1.5 mW. The power and IR-drop figures are therefore
-estimates, and so is the timing of every path into and out of an SRAM, at every
-corner.
+The kit's SRAM model is abstract and typical only. The view that sign-off reads
+gives each SRAM the specification's 1.5 mW and keeps the kit's leakage of 0.129 mW,
+so the power and IR-drop analysis of every release counts each SRAM at 1.629 mW, not
+the 1.5 mW of the requirement (27.7 mW for the 17 SRAMs above). The power and IR-drop
+figures are therefore estimates, and so is the timing of every path into and out of
+an SRAM, at every corner.
 
 Views
 -----

@@ -921,8 +921,9 @@ form a 50 um lattice centred on the die and the VSS sites the same lattice moved
 the nearest strap of its own net (flow/power_sources.tcl writes them into the
 sign-off configuration). The grid is sized for 2.5% static drop at those points,
 which keeps margin on the specification's limit of 3%.
-The analysis counts each SRAM as 1.5 mW (estimate, abstract model) and the logic at
-the activity of the sustained workload run.
+The analysis counts each SRAM as 1.629 mW (estimate, abstract model), which is the
+specification's 1.5 mW and the kit's leakage of 0.129 mW that the SRAM view keeps, and
+the logic at the activity of the sustained workload run.
 
 Clock tree
 ----------
@@ -1092,7 +1093,7 @@ Estimates
 ---------
 
 Figures that rest on the abstract SRAM model are estimates. This covers the
-SRAM timing arcs with their derate, the SRAM power of 17 x 1.5 mW = 25.5 mW, the
+SRAM timing arcs with their derate, the SRAM power of 17 x 1.629 mW = 27.7 mW, the
 static IR drop, and the SRAM area in the outline. The pipeline depths, the latency
 and the BIST cycle count are measured on the RTL (section "Measured figures"). The
 cell counts, areas and chain lengths in this plan are plan values until synthesis

@@ -35,7 +35,7 @@ signed off as well (run r17, section "Release 1.1" below).
 | Setup, SS, every mode | met | +24.1 ps (func), +62.1 ps (bist) |
 | Hold, every mode | met at SS and FF | +25.9 ps (SS), +14.3 ps (TT), +7.8 ps (FF) |
 | Slew and capacitance | Liberty's limits | met, worst slew 0.273 ns against 0.32 ns |
-| Static IR drop, SRAMs at 1.5 mW each (estimate) | 3% per rail | 2.10% (VDD), 2.54% (VSS) |
+| Static IR drop, SRAMs at 1.629 mW each (estimate) | 3% per rail | 2.10% (VDD), 2.54% (VSS) |
 | Power, workload (estimate) | none | 43.2 mW |
 | DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations |
 | Die, 2:1, long edge north | fixed at RTL freeze, 23,328 um2 | 216.00 x 108.00 um, core 211.68 x 103.68 um, 48.7% utilization |
@@ -43,11 +43,13 @@ signed off as well (run r17, section "Release 1.1" below).
 | SLVT share | 32% of cells at most | 8.2% |
 | Clock insertion, SS | axi_clk matched to clk | clk mean 361.2 ps, axi_clk +9.7 ps from it |
 
-Figures that rest on the SRAM's abstract, typical-only model (its timing, its 1.5 mW
-and so the IR drop and power) are estimates. Sign-off reads a copy of the kit's SRAM
-view without its placeholder internal power tables (`make sram-view`), so that each
-SRAM counts at the specification's 1.5 mW. With the kit's view as it is, the SRAMs
-drew 119 mW and the drop was 7.1% (run r09).
+Figures that rest on the SRAM's abstract, typical-only model (its timing, its power
+and so the IR drop) are estimates. Sign-off reads a copy of the kit's SRAM view
+without its placeholder internal power tables (`make sram-view`), so that each SRAM
+draws the specification's 1.5 mW. The copy keeps the kit's leakage of 0.129 mW per
+SRAM, so every release counts each SRAM at 1.629 mW (27.7 mW for the 17) in its power
+and IR-drop figures, 0.129 mW more than the requirement's 1.5 mW. With the kit's view
+as it is, the SRAMs drew 119 mW and the drop was 7.1% (run r09).
 
 ## Release 1.0
 
