@@ -68,10 +68,12 @@ proc plan_place {inst location} {
   $inst setPlacementStatus PLACED
 }
 
+# A buffer's output net is named apart from the buffer, since a SPEF cannot hold a net and
+# an instance of one name: read with the flow's SPEF of run r18, such nets had no wire.
 proc plan_buffer {name master location input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

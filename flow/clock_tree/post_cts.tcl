@@ -45,7 +45,7 @@ proc add_pad {inst} {
   set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   set source [$input getNet]
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clock_pad_$::pad_count]
-  set net [odb::dbNet_create $block clock_pad_$::pad_count]
+  set net [odb::dbNet_create $block clock_pad_${::pad_count}_net]
   $net setSigType CLOCK
   $input disconnect
   $input connect $net
@@ -215,7 +215,7 @@ foreach {master window} {BUFx4_ASAP7_75t_L 20 BUFx2_ASAP7_75t_L 6} {
     set loads [$root getITerms]
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     set buffer [odb::dbInst_create $block [$db findMaster $master] "axi_clk_delay_$index"]
-    set net [odb::dbNet_create $block "axi_clk_delay_$index"]
+    set net [odb::dbNet_create $block "axi_clk_delay_${index}_net"]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $net
