@@ -374,3 +374,69 @@ hold stage then resized it and its legalizer moved it by one site. The fix: such
 cell's new loads go to a new buffer, and the repair runs again with the cell held.
 Run r17 moved the 17 loads to one buffer, the hold stage resized no start cell, and
 sign-off's ``cells_moved`` was 0.
+
+Release 1.2 review: clock tree rework
+-------------------------------------
+
+The plan for release 1.2 was reviewed by one reviewer who had no part in it and read
+the requirements, the plan, this specification, the flow scripts, the run records and
+the kit's Liberty files. The review found the cloned clock gates sound for
+equivalence, since sign-off proves them as enables, and showed the three faults below.
+A first plan for release 1.2, a threshold swap for leakage, was withdrawn at its own
+review, because the standard cells leak about 0.06 mW of the block's 43 mW at the
+power corner, so no swap could reach its target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - The tree builder, given every tap and gated net, balances none of them
+       against each other. A copy of the BIST gate with 15 to 20 flops gets one
+       stage or none under a tap whose free leaves need two, and arrives 35 to
+       85 ps early at SS; a scan step from it into free flops is then 20 to 50 ps
+       late at capture at FF, against about 14 ps that a QN to SI step holds.
+     - high
+     - Clock gates are leaf drivers, cloned one copy for each cluster of about 16
+       of their flops and sized to their load. Every leaf branch is measured
+       against the free registers of its own tap and sized, or given a delay
+       cell, on placement and then global-route parasitics
+       (flow/clock_tree/post_cts.tcl).
+     - per-tap branch figures at SS and FF on the routed database
+       (``make ct-figures``, run r18), the scan shift simulation through all 16
+       chains (``make ct-scan-sim``) and hold at FF in scan_shift
+       (``make ct-signoff-run``)
+   * - C2
+     - Release 1.1's depth with the 48 ps root delay buffer counted twice: pin,
+       four trunk stages, the gate or its matching buffer and two leaf stages make
+       seven stages, which at 42.8 ps a stage puts the latest register near
+       352 ps at SS.
+     - high
+     - Five stages from the pin: root at the pin, trunk at the centre, two H
+       levels to 23 taps, leaf drivers. The tree builder builds only axi_clk,
+       since on a leaf net of 42 registers it adds a root buffer and a level of
+       four, two stages more.
+     - mean and latest insertion at SS and FF with the cells on the latest
+       register's clock path (``make ct-figures``, lines ``clock_insertion``,
+       ``clock_skew`` and ``latest_register``, run r18)
+   * - C3
+     - The figures script judged each gate against all free registers of the
+       block, so a copy matched to its own tap 12 ps late read +12 ps and failed,
+       and one 21 ps early against its neighbours could read -9 ps and pass.
+     - medium
+     - Each leaf branch is judged against the free registers of its own tap
+       (``tap_branches``); the block-wide gated figure is still reported.
+     - ``make ct-figures-bad``, in which one gate copy delayed by delay cells in
+       memory fails ``tap_branches`` by name
+
+Lesser points, each with its figure in run r18: the taps and gate copies are chosen
+before the scan stitch, and the taps follow its strips, so chains change tap only
+between rows (the plan step reports the steps between taps); the worst setup path of
+release 1.1 through the kept BIST select buffer is reported with its launch and capture
+clock at the tree step; branches are reported on placement, global-route and
+extracted parasitics; the ``axi_clk`` offset is judged at SS and reported at FF.

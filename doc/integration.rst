@@ -468,3 +468,14 @@ The views are renewed from the layout of release 1.1, and the chip takes the who
 set anew. The slacks, insertion delays, power and IR-drop figures in these notes are
 those of release 1.0. The views and figures of release 1.1 are in the README, section
 "Release 1.1".
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, ports, pins, outline and views' names, built
+anew with a ``clk`` tree of five buffer stages (COLUMNAR-ISO design plan, section
+"Release 1.2"). It is not yet signed off, so the chip top integrates release 1.1. Once
+it is, what changes for the top is the clock latency of both clocks, which the chip's
+tree must match as in section "Clocks", the scan chain order (scan_chains.txt of its
+own layout), and every figure of its views; its software view is that of release 1.1.
+

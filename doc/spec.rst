@@ -1089,6 +1089,45 @@ north pins, on their clock.
 The schedule is unchanged, so result k stays on the port in cycle 344 + k and the
 cycle counts of section "Measured figures" are the same in both releases.
 
+Release 1.2
+-----------
+
+Release 1.2 builds release 1.1's function again from its RTL, through release 1.0's
+synthesis settings, floorplan, placement, scan, routing and hold scripts, with a
+``clk`` tree of its own (flow/clock_tree). It has no ECO cells, and its ``ID`` stays
+0xC150_0002. The tree of releases 1.0 and 1.1 missed the targets of section "Clock
+tree" for the reasons given there: the tree builder's 48 ps root delay buffer, the
+SRAM taps loading its trunk after it was balanced, and the delay buffers ahead of the
+clock gates, seven stages after the pin in all.
+
+The tree is planned after global placement and ahead of the scan stitch:
+
+- The taps follow the stitch's strips. The flops, sorted from west to east, are cut
+  into eight columns of two chains each, and each column into rows of about 350
+  ``clk`` flops at the stitch's 5.4 um bands, which gives 23 taps (the west column
+  holds most ``axi_clk`` flops and has two). A chain then changes tap only where it
+  passes from one row to the next.
+- Free flops of a tap are cut into leaf clusters of about 30, each with a buffer at
+  its centre. A clock gate is a leaf driver itself: it gets one copy for each cluster
+  of about 16 of its flops in a tap, on that tap, and a handful of flops in a tap join
+  the gate's copy in the nearest tap. A copy shares the gate's enable and test
+  enable. The stitch then groups each chain by gate copy.
+- The root buffer sits at the pin, the trunk buffer at the centre of the H level, one
+  H level serves the four pairs of tap columns and the second the taps. Root to
+  register is five buffer stages. These nets run on M6 and M7 at double width and
+  spacing, and the leaf nets on the signal layers.
+- Each SRAM keeps a buffer beside its clock pins, fed from one of two row buffers
+  that the root drives beside the trunk, three stages against the registers' five.
+
+The tree builder builds only ``axi_clk``: on a leaf net of 42 registers it added a
+root buffer and a level of four buffers, two stages that the budget has no room for.
+The tree step then sizes each leaf driver and tap buffer so that every leaf branch
+comes within 4 ps of the free registers of its own tap and the taps come together,
+first on placement and then on global-route parasitics, with a BUFx2 ahead of a
+branch that is still over 20 ps early. Delay cells at the ``axi_clk`` root match its
+mean insertion to ``clk``'s. The budget, the figures at each step and what misses
+are in run r18.
+
 Estimates
 ---------
 

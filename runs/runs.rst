@@ -181,6 +181,16 @@ give are marked with a dash.
      - +6.6 (FF)
      - 0 (0 DRC)
      - 216.00 x 108.00
+   * - r18
+     - 748a107 with the release 1.1 RTL (release 1.2, flow variant clock_tree)
+     - release 1.2 routed with the new clk tree, hold ECO started; tree step on
+       global-route parasitics: mean 295.7 ps, tap means 284.8 to 316.9 ps
+     - 45,037
+     - +18.3 (tree step)
+     - --
+     - --
+     - 0 (0 router violations)
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
@@ -195,6 +205,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``,
 ``r12_chains_trees_branches.rst``, ``r13_eco_signoff.rst``, ``r14_release.rst``,
 ``r15_neutral_thresholds_eco.rst``, ``r16_neutral_thresholds_signoff.rst``,
-``r17_neutral_thresholds_release.rst``.
+``r17_neutral_thresholds_release.rst``, ``r18_clock_tree.rst``.
 Cells for r12 to r14 are the figure script's count of standard cells without taps,
 fill and decap.

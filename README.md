@@ -19,7 +19,9 @@ commit 24ee024, with only the release 1.1 make file added, from an empty build f
 passing and r14's slacks, in 5 h 27 min on a slower host: flow 3 h 7 min at four
 threads a stage, hold ECO about 1 h 45 min at eight, sign-off and own checks about
 35 min beside the release 1.1 ECO. Release 1.1, a functional ECO on that layout, is
-signed off as well (run r17, section "Release 1.1" below).
+signed off as well (run r17, section "Release 1.1" below). Release 1.2, a new
+implementation of release 1.1 with a reworked clock tree, is built and not yet signed
+off (run r18, section "Release 1.2").
 
 ## Targets and results
 
@@ -173,6 +175,48 @@ the placement), both from run r17. The records of the ECO are
 runs/r15_neutral_thresholds_eco.rst, runs/r16_neutral_thresholds_signoff.rst and
 runs/r17_neutral_thresholds_release.rst.
 
+## Release 1.2
+
+Release 1.2 builds release 1.1's function again, from release 1.1's RTL through release
+1.0's synthesis settings, floorplan, placement, scan, routing and hold scripts, with a
+`clk` tree of its own (flow/clock_tree, doc/spec.rst section "Release 1.2"). Its
+`ID` stays 0xC150_0002 and its bench is release 1.1's. Nothing that builds release 1.0
+or 1.1 changed: their stage hashes are the same as before.
+
+    make ct-place           # release 1.1's synthesis, floorplan, placement with the tree plan and the scan stitch
+    make ct-cts             # tree step: leaf and tap matching, axi_clk delay, timing repair
+    make ct-eco             # route, finish and release 1.0's hold ECO
+    make ct-signoff         # signoff run and the own checks on the final netlist, with the clock targets
+    make ct-views           # views of release 1.2, with the LEF and stand-alone SDC checks
+    make ct-power           # clock-network power against release 1.1
+
+The tree is five buffer stages from the pin (root, trunk, two H levels, taps, leaf
+drivers) over 23 taps, with the 22 clock gates cloned into 201 copies that drive
+their registers directly, against seven stages and a delay buffer ahead of every gate
+in releases 1.0 and 1.1. The tree builder builds only `axi_clk`.
+
+Release 1.2 is **not signed off**. Run r18 built it once to a routed block (global
+route without overflow, detailed route without violation) and started the hold ECO; its
+record is runs/r18_clock_tree.rst. At the tree step, on global-route parasitics at SS
+with the 5% late derate, the `clk` registers' mean insertion was 295.7 ps (release 1.1:
+363.2 ps on extracted parasitics), spread over 279.3 to 324.6 ps with the tap means over
+284.8 to 316.9 ps, and the widest leaf branch 14.1 ps from its tap. The figures of the
+routed block before the ECO are not used: the tree's nets had their drivers' names, so
+the flow's SPEF gave them no wire. The scripts have been fixed and not yet rebuilt.
+
+Open, and what was not run:
+- `make ct-signoff`, `make ct-views`, `make ct-power` and `signoff run
+  signoff/columnar_iso_clock_tree.toml --release` have not been run on a final layout
+  of release 1.2.
+- The taps under the east H buffer stay about 20 ps late at the tree step although
+  their buffers are at the largest size, so the skew target of 40 ps at SS is at risk;
+  the early taps were sized down instead, which raised the mean.
+- The SRAMs lead their collars by 62 to 82 ps on global-route parasitics, against the
+  plan's about 100 ps.
+- `make signoff` for every release has not been run from an empty build folder.
+
+The chip top should integrate release 1.1 until release 1.2 is signed off.
+
 ## RTL freeze
 
 The RTL was frozen at commit 8586cab with the outline of 216.00 x 108.00 um, which
@@ -209,15 +253,20 @@ with one line, `ci: N passed, M failed`.
 
 ## Sign-off and hand-off
 
-    make signoff        # flow to GDS, hold ECO, signoff run and the own checks
+    make signoff        # every release: 1.0 then 1.1's ECO on it, and 1.2 beside them
+    make signoff-1-0    # release 1.0 alone: flow to GDS, hold ECO, signoff run and the own checks
     make views          # GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC per mode and corner
     make views-bad      # the LEF check on a copy with two north pins swapped
     make views-sdc      # the stand-alone SDCs in plain OpenSTA against the committed ones
     make views-sdc-bad  # the same comparison on a copy with input delays moved
 
 `make signoff` runs outside CI and rebuilds every result from the committed files.
-In run r14 it took 2 h 30 min from a clean checkout, 56 minutes of it in the flow's
-detailed routing. Each flow stage is redone when the content of its inputs changes
+It writes the SRAM view and release 1.1's patched copy and synthesis first, then runs
+two chains side by side, release 1.0 followed by release 1.1's ECO, and release 1.2
+(`make ct-signoff`), with a log for each release in build/releases and one summary
+line. The whole target has not yet been run from an empty build folder. Release 1.0
+alone (`make signoff-1-0`, the former `make signoff`) took 2 h 30 min from a clean
+checkout in run r14, 56 minutes of it in the flow's detailed routing. Each flow stage is redone when the content of its inputs changes
 (flow/stages.py), so a new checkout of the same commit reuses a build. The ECO
 (`make eco`) runs on the routed block, and its result is the layout that sign-off
 judges; `-D layout=base` judges the routed block before it.
