@@ -112,7 +112,12 @@ Open items, none of which fails a limit:
   placement took 1,902 s, of it 1,000 s in global placement, so CI stays well above
   the aim of 20 minutes on this host. At commit fa1f6fc, which signs off release 1.1,
   a dry run from a clean clone with an empty home folder passed 10 of 10 in 1,898 s
-  (32 minutes; flow through placement 1,689 s), with nothing else running. The flow's four threads are kept, since the sign-off build reuses the
+  (32 minutes; flow through placement 1,689 s), with nothing else running. At commit
+748a107, which adds release 1.2's make targets and scripts but changes nothing that CI
+runs, a dry run from a clean clone with an empty home folder passed 10 of 10 in 2,344 s
+(39 minutes; flow through placement 2,089 s), beside release 1.2's tree step and
+detailed route at eight threads; it was not repeated on an idle host. CI still places
+release 1.0. The flow's four threads are kept, since the sign-off build reuses the
   placement and a thread count of its own would change it.
 - The flow scripts were not given a style pass after the release run, because any
   edit to a stage's script, comments included, makes the next build redo that stage
