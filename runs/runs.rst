@@ -183,13 +183,13 @@ give are marked with a dash.
      - 216.00 x 108.00
    * - r18
      - 748a107 with the release 1.1 RTL (release 1.2, flow variant clock_tree)
-     - release 1.2 routed with the new clk tree, hold ECO started; tree step on
-       global-route parasitics: mean 295.7 ps, tap means 284.8 to 316.9 ps
-     - 45,037
-     - +18.3 (tree step)
-     - --
-     - --
-     - 0 (0 router violations)
+     - release 1.2 routed with the new clk tree and its hold ECO; SIGNOFF PASS, three
+       own clock targets missed (pending)
+     - 45,161
+     - +56.5
+     - 0
+     - +8.0 (FF)
+     - 0 (0 DRC)
      - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells

@@ -20,8 +20,9 @@ passing and r14's slacks, in 5 h 27 min on a slower host: flow 3 h 7 min at four
 threads a stage, hold ECO about 1 h 45 min at eight, sign-off and own checks about
 35 min beside the release 1.1 ECO. Release 1.1, a functional ECO on that layout, is
 signed off as well (run r17, section "Release 1.1" below). Release 1.2, a new
-implementation of release 1.1 with a reworked clock tree, is built and not yet signed
-off (run r18, section "Release 1.2").
+implementation of release 1.1 with a reworked clock tree, passes the sign-off command
+but misses three of its own clock targets, so it is not signed off (run r18, section
+"Release 1.2").
 
 ## Targets and results
 
@@ -200,24 +201,39 @@ drivers) over 23 taps, with the 22 clock gates cloned into 201 copies that drive
 their registers directly, against seven stages and a delay buffer ahead of every gate
 in releases 1.0 and 1.1. The tree builder builds only `axi_clk`.
 
-Release 1.2 is **not signed off**. Run r18 built it once to a routed block (global
-route without overflow, detailed route without violation) and started the hold ECO; its
-record is runs/r18_clock_tree.rst. At the tree step, on global-route parasitics at SS
-with the 5% late derate, the `clk` registers' mean insertion was 295.7 ps (release 1.1:
-363.2 ps on extracted parasitics), spread over 279.3 to 324.6 ps with the tap means over
-284.8 to 316.9 ps, and the widest leaf branch 14.1 ps from its tap. The figures of the
-routed block before the ECO are not used: the tree's nets had their drivers' names, so
-the flow's SPEF gave them no wire. The scripts have been fixed and not yet rebuilt.
+Release 1.2 is **not signed off**, though the sign-off command passes on it: run r18
+(runs/r18_clock_tree.rst) built it once from commit 748a107, and on its final layout
+`signoff run signoff/columnar_iso_clock_tree.toml` gave SIGNOFF PASS (28 checks,
+`--record`), but three of the project's own clock targets miss and stand in
+signoff/pending. Figures from run r18, extracted parasitics with the 5% late derate:
+
+| Figure | Release 1.1 (r17) | Release 1.2 (r18) | Target |
+|---|---|---|---|
+| Mean `clk` insertion, SS / FF | 363.2 / 226.9 ps | 281.3 / 180.6 ps | 300 / 190 ps, met |
+| Skew over all `clk` registers, SS / FF | 40.5 / 29.6 ps | 38.4 / 32.0 ps | 40 / 25 ps, missed at FF |
+| Widest leaf branch from its tap's free registers, SS / FF | -- | -10.8 / -10.1 ps | 10 ps, missed |
+| `axi_clk` from `clk`, SS / FF | +10.5 / -8.5 ps | +27.9 / -0.4 ps | 10 ps at SS, missed |
+| Cells on the latest register's clock path | 8 to 10 | 5 to 6 | 5 stages |
+| Setup SS (func) / hold SS / hold FF | +24.4 / +25.8 / +6.6 ps | +56.5 / +23.2 / +8.0 ps | +20 ps goal / met / met |
+| Clock network power, workload at TT (estimate) | 6.41 mW | 3.83 mW | not higher, met (`make ct-power`) |
+| Total power (estimate) | 43.23 mW | 40.81 mW | -- |
+| `clk` tree cells / gate copies / routed clock wire | 1,119 / 22 / 14,771 um | 407 / 201 / 11,856 um | -- |
+| Standard cells / DRC / router violations | 44,898 / 0 / 0 | 45,161 / 0 / 0 | -- |
+
+On the final netlist the scan shift simulation passed on 16 of 16 chains and failed on
+its broken copy, and the BIST simulation and the four-state run of the netlist passed.
+The figures' bad input made the per-tap check fail by name, but its target failed as
+well (see signoff/pending). The picture of the tree is
+[runs/clock_tree_1_2.png](runs/clock_tree_1_2.png): red from the pin to the taps,
+yellow the tap nets, green the leaf nets, magenta `axi_clk`.
 
 Open, and what was not run:
-- `make ct-signoff`, `make ct-views`, `make ct-power` and `signoff run
-  signoff/columnar_iso_clock_tree.toml --release` have not been run on a final layout
-  of release 1.2.
-- The taps under the east H buffer stay about 20 ps late at the tree step although
-  their buffers are at the largest size, so the skew target of 40 ps at SS is at risk;
-  the early taps were sized down instead, which raised the mean.
-- The SRAMs lead their collars by 62 to 82 ps on global-route parasitics, against the
-  plan's about 100 ps.
+- The three clock targets above, in signoff/pending, after one attempt of the three
+  that the specification asks for. A fault found in this run, the tree's nets named as
+  their drivers, is fixed in the scripts and not yet rebuilt.
+- Not run on release 1.2: `make ct-views`, `make ct-bist-sim-bad`, `make ct-four-state`
+  and `ct-four-state-bad`, `make ct-power-bad`, the whole `make ct-signoff` in one go,
+  and `signoff run signoff/columnar_iso_clock_tree.toml --release`.
 - `make signoff` for every release has not been run from an empty build folder.
 
 The chip top should integrate release 1.1 until release 1.2 is signed off.
