@@ -16,7 +16,7 @@ include flow/clock_tree/clock_tree.mk
 
 # Test command of the project, run by continuous integration. Three groups run side by
 # side, each with its own build folder: the 1.0 bench with coverage and mutants; the 1.1
-# bench and the four-state runs; the flow through global placement at four threads, and
+# bench and the four-state runs; the flow through global placement at eight threads, and
 # then the five checks on its database side by side. Each check's log follows once all
 # have ended, and its result line gives its wall time.
 CI_GROUPS = ci-group-function ci-group-function-1-1 ci-group-layout

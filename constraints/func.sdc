@@ -26,9 +26,14 @@ set_load 10 [all_outputs]
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has only a typical view, so its own delays take a wider derate.
+# The SRAM has only a typical view, so its own delays and its setup and hold checks take a
+# 10% derate, each in the pessimistic direction. -cell_delay scales the delay arcs only; the
+# checks take -cell_check, whose -early factor scales hold and -late factor scales setup,
+# so both are 1.10 and the library's 50 ps read as 55 ps.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

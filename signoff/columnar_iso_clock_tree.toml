@@ -67,7 +67,7 @@ name = "bist"
 sdc = ["constraints/bist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement; the RTL ties scan_out low"

@@ -316,8 +316,9 @@ foreach leaf $leaves {
 # SRAM clock buffers
 # Each SRAM gets a buffer beside its clock pins. They hang on branches of their own from the
 # root, three stages against the registers' five, so that an SRAM sees its clock about two
-# stages ahead of its collar registers. Its inputs need 50 ps of hold, which the short
-# collar-to-SRAM paths cannot give otherwise, and its read data gains the same time.
+# stages ahead of its collar registers. Its inputs need 55 ps of hold with the derate,
+# which the short collar-to-SRAM paths cannot give otherwise, and its read data gains the
+# same time.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
