@@ -369,7 +369,8 @@ Configuration (``DENSITY_MODE``, ``THRESHOLDS``, the area table, and in release 
 ``NEUTRAL_THRESHOLDS``) is copied from the AXI registers at each accepted first
 word. The copy takes the registers as they stand in cycle 1 of the event, so a write
 whose response comes before cycle 0 is always used and a write after cycle 1 only
-affects later events.
+affects later events. A register holds a write's value from the axi_clk cycle in which
+the write's response is first valid.
 An event keeps the previous copy instead when ``axi_rst_n`` was low in the axi_clk
 cycle before the one that holds its cycle 1. The copy is reset by ``rst_n`` to the
 registers' reset values.
@@ -390,7 +391,7 @@ Dropped words and errors
 A first word is dropped, with its whole event, when the engine is busy, when
 the BIST is running, or when it comes within 64 cycles after ``rst_n`` is
 released. After a dropped first word every later valid word without ``first`` is
-dropped too, without further record, until the next first word. A valid word
+dropped too, without further record, until the next first word or ``rst_n``. A valid word
 without ``first`` when no event has been accepted since reset is dropped and
 recorded as a dropped word.
 
@@ -576,8 +577,12 @@ Unmapped addresses answer SLVERR. Unused bits read as 0.
      - [15:0] count of error bit b, saturating. A write with ``s_axi_wstrb[0]``
        or ``s_axi_wstrb[1]`` set clears it, whatever its data
 
-A count saturates at 0xFFFF. An error in the same cycle as a write that clears
-its bit or counter is kept. The bit stays set and the count is 1.
+A count saturates at 0xFFFF. The error of a word or vertex word on the port in clk
+cycle c falls in clk cycle c + 2. An error in the same cycle as a write that clears
+its bit or counter is kept. The bit stays set and the count is 1. For example, a write
+that clears ``ERROR_COUNT3`` with its last handshake in axi_clk cycle h keeps the
+error of a stray word in the first clk cycle of axi_clk cycle h + 1, and clears that
+of a word one clk cycle earlier.
 
 BIST registers
 ^^^^^^^^^^^^^^
@@ -775,10 +780,14 @@ data 0.
 
 Let h be the axi_clk cycle of an access's last handshake on AW, W or AR. With no
 other access ahead of it, its response is valid in cycle h + 2 for a register in
-the axi_clk domain and in cycle h + 3 for one in the clk domain. Registers in the
-clk domain are reached through a request to the core. The slave passes the request
-on at an axi_clk edge, and the core makes the access at the next clk edge, one clk
-cycle later. The access gets SLVERR and has no effect when ``rst_n`` was low in the
+the axi_clk domain and in cycle h + 3 for one in the clk domain. An unmapped address
+from 0x100 to 0x2FF is answered as a clk-domain register, and any other as an
+axi_clk register. An access whose response is valid is no longer ahead of another.
+Registers in the clk domain are reached through a request to the core. The slave
+passes the request on at an axi_clk edge, and the core makes the access at the next
+clk edge, one clk cycle later. With no other access ahead, the slave passes the
+request on at the end of axi_clk cycle h + 1, so the clk cycle that takes the access
+is the first clk cycle of axi_clk cycle h + 2. The access gets SLVERR and has no effect when ``rst_n`` was low in the
 clk cycle that ends with the axi_clk edge. The idle condition for
 ``BIST_CONTROL.START`` is judged in the clk cycle that ends with the access edge,
 which we call the clk cycle that takes the write.
@@ -789,6 +798,7 @@ whose last handshake came no later than the read's AR handshake. For a read
 taken earlier, the order is free.
 
 A write to a read-only register (``ID``, ``EVENT_COUNT``, ``BIST_STATUS``,
-``BIST_FAIL``) is answered OKAY and changes nothing. When ``axi_rst_n`` is
+``BIST_FAIL``) is answered OKAY and changes nothing, except that a clk-domain
+register answers SLVERR under ``rst_n`` (section "Resets"). When ``axi_rst_n`` is
 asserted, a clk-domain write that the slave has already passed on may have taken
 effect.
