@@ -144,7 +144,8 @@ eco: finish
 # sign-off command and the project's own checks on the final database. signoff/pending
 # lists what is open.
 FINAL = $(ECO_RESULTS)/6_final.odb
-SIGNOFF_CHECKS = signoff-run scan-sim scan-sim-bad bist-sim bist-sim-bad four-state four-state-bad figures figures-bad
+SIGNOFF_CHECKS = signoff-run scan-sim scan-sim-bad bist-sim bist-sim-bad four-state four-state-bad figures figures-bad \
+	sram-checks sram-checks-bad
 
 signoff-1-0: eco
 	@rm -f build/signoff/results.txt
@@ -224,6 +225,33 @@ figures-bad:
 		openroad -no_init -exit flow/figures.tcl > build/figures/bad.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL	slvt_share' build/figures/bad.txt
 	grep -q '^FAIL	clock_match' build/figures/bad.txt
+
+# The SRAM's setup and hold checks in every mode at SS and FF must read the derated 55 ps
+# (flow/sram_checks.tcl). CHECKS_ODB, CHECKS_SPEF and SRAM_CHECKS_OUT name the layout.
+CHECKS_ODB = $(FINAL)
+CHECKS_SPEF = $(ECO_RESULTS)/6_final.spef
+SRAM_CHECKS_OUT = build/sram_checks
+SRAM_CHECKS = FLOW_HOME=$(FLOW_HOME) CHECKS_ODB=$(CHECKS_ODB) CHECKS_SPEF=$(CHECKS_SPEF)
+
+.PHONY: sram-checks sram-checks-bad
+sram-checks:
+	@mkdir -p $(SRAM_CHECKS_OUT)
+	@failed=0; for mode in func scan_shift bist; do for corner in slow fast; do \
+		$(SRAM_CHECKS) CHECKS_SDC=$(ROOT)/constraints/$$mode.sdc CHECKS_CORNER=$$corner \
+			CHECKS_OUT=$(SRAM_CHECKS_OUT)/$${mode}_$$corner.rpt \
+			openroad -no_init -exit flow/sram_checks.tcl > $(SRAM_CHECKS_OUT)/$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep -h '^PASS\|^FAIL' $(SRAM_CHECKS_OUT)/$${mode}_$$corner.rpt 2>/dev/null | sed "s/^/$$mode $$corner: /" \
+			|| { echo "$$mode $$corner: no report"; failed=1; }; \
+	done; done; test $$failed -eq 0
+
+# The same check must fail when the SDC lacks its check derate.
+sram-checks-bad:
+	@mkdir -p $(SRAM_CHECKS_OUT)/bad
+	$(SRAM_CHECKS) CHECKS_BAD=1 CHECKS_SDC=$(ROOT)/constraints/func.sdc CHECKS_CORNER=fast \
+		CHECKS_OUT=$(SRAM_CHECKS_OUT)/bad/func_fast.rpt \
+		openroad -no_init -exit flow/sram_checks.tcl > $(SRAM_CHECKS_OUT)/bad/func_fast.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL  hold  library hold time 50.00 ps at FF' $(SRAM_CHECKS_OUT)/bad/func_fast.rpt
+	grep -q '^FAIL  setup  library setup time 50.00 ps at FF' $(SRAM_CHECKS_OUT)/bad/func_fast.rpt
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, and an SDC of
 # each mode at each corner that reads without the sign-off installation's script. The
