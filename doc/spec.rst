@@ -810,8 +810,9 @@ setup and for hold, in every mode.
      - 33 ps
 
 Setup is met at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and at FF. The SRAM
-has only a typical Liberty view, so its arcs take a 10% derate, and each figure that
-rests on them is an estimate. At most 32% of the cells may be SLVT, and LVT cells
+has only a typical Liberty view, so its delays and its setup and hold checks take a
+10% derate in the pessimistic direction (its 50 ps of setup and of hold are timed as
+55 ps at SS and FF), and each figure that rests on them is an estimate. At most 32% of the cells may be SLVT, and LVT cells
 are unrestricted. The port budgets are given in COLUMNAR-ISO integration notes,
 section "Port budgets".
 

@@ -128,7 +128,7 @@ NT_FINAL = $(NT_RESULTS)/6_final.odb
 NT_TESTS = $(ROOT)/$(NT_SOURCE)/tests
 NT_CHECKS = nt-signoff-run nt-patch-check nt-patch-check-bad nt-scan-sim nt-scan-sim-bad \
 	nt-bist-sim nt-bist-sim-bad nt-four-state nt-four-state-netlist nt-four-state-bad \
-	nt-figures nt-figures-bad
+	nt-figures nt-figures-bad nt-sram-checks nt-sram-checks-bad
 
 .PHONY: nt-signoff nt-signoff-run $(NT_CHECKS)
 nt-signoff: nt-eco nt-source
@@ -185,6 +185,16 @@ nt-figures-bad:
 		openroad -no_init -exit flow/figures.tcl > $(NT_WORK)/figures/bad.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL	slvt_share' $(NT_WORK)/figures/bad.txt
 	grep -q '^FAIL	clock_match' $(NT_WORK)/figures/bad.txt
+
+# The SRAM's derated setup and hold checks on the ECO's layout
+NT_SRAM_CHECKS = CHECKS_ODB=$(NT_FINAL) CHECKS_SPEF=$(NT_RESULTS)/6_final.spef SRAM_CHECKS_OUT=$(NT_WORK)/sram_checks
+
+.PHONY: nt-sram-checks nt-sram-checks-bad
+nt-sram-checks:
+	$(MAKE) --no-print-directory sram-checks $(NT_SRAM_CHECKS)
+
+nt-sram-checks-bad:
+	$(MAKE) --no-print-directory sram-checks-bad $(NT_SRAM_CHECKS)
 
 # Hand-off views of release 1.1 from the ECO's layout, with the LEF and stand-alone SDC
 # checks and their bad inputs
