@@ -16,7 +16,7 @@ include flow/clock_tree/clock_tree.mk
 
 # Test command of the project, run by continuous integration. Three groups run side by
 # side, each with its own build folder: the 1.0 bench with coverage and mutants; the 1.1
-# bench and the four-state runs; the flow through global placement at eight threads, and
+# bench and the four-state runs; the flow through global placement at four threads, and
 # then the five checks on its database side by side. Each check's log follows once all
 # have ended, and its result line gives its wall time.
 CI_GROUPS = ci-group-function ci-group-function-1-1 ci-group-layout
@@ -113,11 +113,14 @@ cases:
 ECO_SOURCE = $(FLOW_RESULTS)
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/columnar_iso/$(ECO_VARIANT)
-ECO_INPUTS = $(ECO_SOURCE)/stamps/finish flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
+# ECO_CONSTRAINTS names the mode SDCs that the layout is built with (flow/config.mk).
+ECO_CONSTRAINTS = constraints/release_1_0
+ECO_INPUTS = $(ECO_SOURCE)/stamps/finish flow/eco_hold.tcl $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/bist.sdc \
+	$(ECO_CONSTRAINTS)/scan_shift.sdc
 # Hold margin in ps, for the wires of the changed nets, which are routed after the repair.
 ECO_MARGIN = 8
 ECO_THREADS = 8
-ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) ECO_CONSTRAINTS=$(ROOT)/$(ECO_CONSTRAINTS) \
 	ECO_IN=$(ECO_SOURCE)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl
 

@@ -12,7 +12,12 @@ export DESIGN_NICKNAME = columnar_iso
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(RTL_FILES)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# Releases 1.0 and 1.1 are built with the constraints they were released with
+# (constraints/release_1_0), so that their layouts rebuild unchanged; sign-off and the own
+# checks time them with the mode SDCs in constraints/. A new implementation, such as
+# release 1.2's flow variant clock_tree, builds with the mode SDCs themselves.
+BUILD_CONSTRAINTS = $(PROJECT_ROOT)/constraints$(if $(filter base neutral_thresholds,$(FLOW_VARIANT)),/release_1_0)
+export SDC_FILE = $(BUILD_CONSTRAINTS)/func.sdc
 
 # SRAM views
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_64x64.lef

@@ -4,10 +4,11 @@
 # parasitics extracted from the routed block. Only the nets that the repair changed are
 # routed again, and the clock nets must keep their wires exactly.
 # Environment: ECO_STEP (extract, repair or route), ECO_IN, ECO_OUT, ECO_MARGIN (ps),
-# ECO_THREADS. The route step exits with 3 when the router stops on a pin without access.
+# ECO_THREADS, ECO_CONSTRAINTS (the folder of the mode SDCs that the layout is built with).
+# The route step exits with 3 when the router stops on a pin without access.
 
 set kit $::env(FLOW_HOME)/platforms/asap7
-set constraints [file normalize [file dirname [info script]]/../constraints]
+set constraints [file normalize $::env(ECO_CONSTRAINTS)]
 set results [file dirname $::env(ECO_OUT)]
 set_thread_count $::env(ECO_THREADS)
 

@@ -6,9 +6,8 @@ FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/columnar_iso/$(FLOW_VARIANT)
 
-# Thread count is pinned so that a stage repeats exactly. CI places at the same count as
-# the sign-off build, so that the two placements are one.
-FLOW_CORES ?= 8
+# Thread count is pinned so that a stage repeats exactly.
+FLOW_CORES ?= 4
 
 # The platform sets DONT_USE_CELLS with '=', so only make's command line can change it.
 # This list keeps the platform's weak cells out, frees the scan flops and clock gates, and

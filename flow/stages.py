@@ -25,11 +25,11 @@ RESULT = {"synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_pl
           "cts": "4_cts.odb", "route": "5_route.odb", "finish": "6_final.odb"}
 OTHER_RESULTS = {"place": ["scan_chains.txt"], "route": ["route.guide"], "synth": ["clock_period.txt", "mem.json"]}
 FILES = {
-    "synth": ["rtl/*.sv", "constraints/func.sdc"],
+    "synth": ["rtl/*.sv", "constraints/release_1_0/func.sdc"],
     "floorplan": ["flow/floorplan.tcl", "flow/pin_place.tcl", "flow/scan_swap.tcl",
                   "flow/macro_place.tcl", "flow/pdn.tcl"],
     "place": ["flow/scan_stitch.tcl", "flow/post_place.tcl"],
-    "cts": ["flow/pre_cts.tcl", "flow/post_cts.tcl", "constraints/scan_shift.sdc",
+    "cts": ["flow/pre_cts.tcl", "flow/post_cts.tcl", "constraints/release_1_0/scan_shift.sdc",
             "/opt/signoff/sdc.tcl"],
     "route": [],
     "finish": ["flow/final_report.tcl"],

@@ -17,7 +17,7 @@ nt-function: nt-source sram-view
 # The patched RTL through the release's own synthesis, as the flow variant
 # neutral_thresholds. Its netlist is the ECO's reference and files.synth of its sign-off.
 NT_SYNTH = $(FLOW_WORK)/results/asap7/columnar_iso/neutral_thresholds
-NT_SYNTH_INPUTS = flow/config.mk flow/flow.mk constraints/func.sdc
+NT_SYNTH_INPUTS = flow/config.mk flow/flow.mk constraints/release_1_0/func.sdc
 
 NT_RTL = $(NT_WORK)/synth_source
 
@@ -55,11 +55,14 @@ nt-patch: nt-synth synth
 NT_PATCHED = $(NT_RESULTS)/patch
 NT_HOLD = $(NT_RESULTS)/hold
 NT_ECO_INPUTS = $(ECO_RESULTS)/stamp $(NT_PATCH) $(NT_DIR)/eco.tcl $(NT_DIR)/spef_without.py \
-	flow/eco_hold.tcl constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
+	flow/eco_hold.tcl constraints/release_1_0/func.sdc constraints/release_1_0/bist.sdc \
+	constraints/release_1_0/scan_shift.sdc
 NT_ECO = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+	ECO_CONSTRAINTS=$(ROOT)/constraints/release_1_0 \
 	ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 	ECO_PATCH=$(NT_PATCH) ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt ECO_OUT=$(NT_PATCHED)/6_1_fill.odb
 NT_ECO_HOLD = FLOW_HOME=$(FLOW_HOME) ECO_MARGIN=$(ECO_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+	ECO_CONSTRAINTS=$(ROOT)/constraints/release_1_0 \
 	ECO_IN=$(NT_PATCHED)/6_1_fill.odb ECO_OUT=$(NT_HOLD)/6_1_fill.odb
 
 # $(call nt_route,LOGS,ENV): flow/eco_hold.tcl's route step, run again after DRT-1231

@@ -7,10 +7,11 @@
 # chains of that clock. New cells go into free sites near their cone with every start
 # cell locked, hold and slew are repaired at both corners, and the changed nets and those
 # crossing new cells lose their wires for flow/eco_hold.tcl's route step.
-# Environment: ECO_IN, ECO_SPEF, ECO_PATCH, ECO_CHAINS, ECO_OUT, ECO_MARGIN (ps), ECO_THREADS.
+# Environment: ECO_IN, ECO_SPEF, ECO_PATCH, ECO_CHAINS, ECO_OUT, ECO_MARGIN (ps), ECO_THREADS,
+# ECO_CONSTRAINTS (the folder of release 1.0's build constraints).
 
 set kit $::env(FLOW_HOME)/platforms/asap7
-set constraints [file normalize [file dirname [info script]]/../../constraints]
+set constraints [file normalize $::env(ECO_CONSTRAINTS)]
 set script_dir [file dirname [file normalize [info script]]]
 set results [file dirname $::env(ECO_OUT)]
 set_thread_count $::env(ECO_THREADS)

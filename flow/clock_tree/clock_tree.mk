@@ -63,7 +63,8 @@ ct-finish: ct-route
 # Release 1.0's hold ECO on the variant's routed block, as the variant clock_tree_eco, with
 # its own content stamp. -o finish keeps release 1.0's flow out of it.
 ct-eco: ct-finish
-	$(MAKE) --no-print-directory -o finish eco ECO_SOURCE=$(CT_RESULTS) ECO_VARIANT=$(CT_VARIANT)_eco
+	$(MAKE) --no-print-directory -o finish eco ECO_SOURCE=$(CT_RESULTS) ECO_VARIANT=$(CT_VARIANT)_eco \
+		ECO_CONSTRAINTS=constraints
 
 # Sign-off of release 1.2, outside CI: the sign-off command on the ECO's layout and the
 # project's own checks on its final netlist, from the tests of release 1.1's patched copy.
