@@ -9,9 +9,11 @@ COLUMNAR-ISO interface, and its design, floorplan and clocking are explained in
 COLUMNAR-ISO design plan. These notes give what the chip must provide at the block's
 boundary and what it receives.
 
-The block is signed off in release 1.0 (run r14). Setup is met in every mode at SS,
-and hold at SS, TT and FF. The worst slacks of each mode are given in section
-"Views". Every figure in these notes comes from run r14 unless another run is named.
+The block is signed off in release 1.0 (run r14), and the same layout was judged again
+in run r19 with the SRAM's setup and hold checks derated to 55 ps and the equivalence
+proofs run with ``test_mode`` free. Setup is met in every mode at SS, and hold at SS,
+TT and FF. The worst slacks of each mode are given in section "Views", from run r19.
+Every other figure in these notes comes from run r14 unless another run is named.
 Release 1.1 is a functional change made as an ECO on that layout, and section
 "Release 1.1" gives what it changes for software and for the chip.
 
@@ -227,7 +229,9 @@ select.
      - as in func
 
 The modes carry the names of their SDC files. With ``test_mode`` high every SRAM is
-bypassed, so capture works through the bypass and needs no SRAM content. Capture is
+bypassed, so capture works through the bypass and needs no SRAM content. Sign-off's
+equivalence proofs compare the final netlist with the RTL with ``test_mode`` free, so
+the bypass and the ``test_mode`` tree of the layout are proved equal to the RTL's. Capture is
 at the shift clock's rate, and the SRAMs are tested at speed by the BIST.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops drive the chain
@@ -376,7 +380,8 @@ insertion of its corner added to every input delay and taken from every output d
 Liberty of its corner, the netlist and the SPEF, and fails on any warning beyond the
 kit's Liberty notes or on a worst slack, overall or at the ports, that differs by
 more than 0.01 ps from what the committed SDC gives on the final database. Every file
-passed with the figures below, and ``make views-sdc-bad`` shows the check failing on
+passed with the figures below (run r19, release 1.0's layout with the SRAM's setup and
+hold derated to 55 ps; the worst hold at FF, +3.9 ps, is into an SRAM's write data), and ``make views-sdc-bad`` shows the check failing on
 a copy whose input delays were moved by 20 ps.
 
 .. list-table::
@@ -395,7 +400,7 @@ a copy whose input delays were moved by 20 ps.
      - +138.0 / +106.9
    * - func, FF
      - +234.7
-     - +7.8
+     - +3.9
      - +301.7 / +7.9
      - +234.7 / +42.0
    * - scan_shift, SS
@@ -405,7 +410,7 @@ a copy whose input delays were moved by 20 ps.
      - +4,638.0 / +106.9
    * - scan_shift, FF
      - +4,550.1
-     - +7.8
+     - +3.9
      - +4,550.1 / +7.9
      - +4,734.7 / +42.0
    * - bist, SS
@@ -415,7 +420,7 @@ a copy whose input delays were moved by 20 ps.
      - +137.7 / +106.7
    * - bist, FF
      - +234.4
-     - +7.8
+     - +3.9
      - +305.7 / +8.1
      - +234.4 / +41.7
 
