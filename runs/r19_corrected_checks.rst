@@ -1,5 +1,5 @@
 r19: releases 1.0 and 1.1 judged again with two corrected checks
-===============================================================
+================================================================
 
 Two checks behind the signed-off releases were weaker than the plan says:
 
@@ -97,7 +97,7 @@ Timed with the corrected SDCs and proved with ``test_mode`` free, the layout of 
      - +25.9 / +14.3 / +3.9
    * - Worst SRAM input hold at FF, flow SPEF (``make sram-checks``)
      - --
-     - RESULT_SRAM_1_0
+     - +3.9 ps, ``grid_bank[1].u_collar.write_data_q[42]`` to its SRAM
    * - Power, workload (estimate)
      - 43.2 mW
      - 43.2 mW
@@ -105,9 +105,56 @@ Timed with the corrected SDCs and proved with ``test_mode`` free, the layout of 
      - 2.54%
      - 2.54%
 
-RESULT_OWN_1_0
+The 11 own checks of ``make signoff-1-0`` passed: scan shift of the final netlist (16
+of 16 chains) and its broken copy, BIST of the netlist (1,287 cycles) and its stuck
+SRAMs, the four-state run and its bad input, the figures at SS and FF and their bad
+input, and ``sram-checks`` (12 of 12 lines at 55.00 ps) with ``sram-checks-bad``. The
+views (``views-write``, ``views-bad``, ``views-sdc``, ``views-sdc-bad``) passed. Written
+again at ffce562 from the same layout into another folder, the Liberty models, netlist,
+LEF and SPEF compared equal byte for byte, and the six stand-alone SDCs differ only by
+the two ``-cell_check`` lines, comments aside. ``views-sdc`` at baf8d0a::
 
-RESULT_1_1
+    func_fast  setup +234.7, hold +3.9, in_setup +301.7, in_hold +7.9, out_setup +234.7, out_hold +42.0
+    bist_fast  setup +234.4, hold +3.9, in_setup +305.7, in_hold +8.1, out_setup +234.4, out_hold +41.7
+    views-sdc: PASS, the stand-alone SDCs give the committed slacks to within 0.01 ps
+
+Release 1.1's ECO on that layout, from the same clone at ffce562 (``make nt-eco``),
+reported r17's figures (``after routing func setup SS 24.4 hold SS 25.8 hold FF 6.4``,
+491 cells added). Judged at baf8d0a (``make nt-signoff-run SIGNOFF_ARGS=--record`` and
+the own checks one by one, with the ECO prerequisites held)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed, 563 s
+    PASS  rtl          6 of 6 items passed, 620 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS columnar_iso_neutral_thresholds: 28 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
+
+Setup SS +24.4 ps (func) and +62.8 ps (bist), hold +25.8 / +14.2 / +4.7 ps at SS / TT /
+FF (r17: +6.6 at FF), the worst hold at FF on the same SRAM write-data path. All 14 own
+checks passed (patch proof and its bad patch, scan shift, BIST, four-state of RTL and
+netlist, figures, SRAM checks, each with its bad input), and ``make nt-views`` passed;
+its views compared with those written at ffce562 as release 1.0's did.
+
+With runs/signoff.csv renewed by the two ``--record`` runs (only ``hold_slack_ns``
+changed: 0.007813 to 0.003939 for release 1.0 and 0.006555 to 0.004684 for release
+1.1; every other recorded figure equals what ffce562 committed, which shows that the
+rebuilt layouts are r14's and r17's), the release runs from the project's checkout at
+commit baf8d0a, build/ on build 1's folder::
+
+    signoff run signoff/columnar_iso.toml --release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS columnar_iso: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/columnar_iso_neutral_thresholds.toml --release
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS columnar_iso_neutral_thresholds: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A CI dry run at commit baf8d0a from a clean clone with an empty home folder passed 10 of
+10 in 990 s (flow through placement 886 s), beside release 1.1's ECO.
 
 Decision
 --------

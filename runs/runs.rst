@@ -191,6 +191,18 @@ give are marked with a dash.
      - +8.0 (FF)
      - 0 (0 DRC)
      - 216.00 x 108.00
+   * - r19
+     - ffce562 (released layouts) and 89cd3a9 (corrected constraints in the flow)
+     - releases 1.0 and 1.1 rebuilt to their signed-off layouts and judged with the
+       SRAM check derate and the proofs with test_mode free: SIGNOFF PASS, no repair;
+       the new build with the corrected constraints: gatesim failed on the SRAM
+       model's power-up flag (1.0), cells_added 501 (1.1)
+     - 44,558 placed (1.0)
+     - +24.1
+     - 0
+     - +3.9 (FF)
+     - 0 (0 DRC)
+     - 216.00 x 108.00
 
 Cells are synthesized cells with the 17 SRAMs for r01, placed standard cells
 without taps for r02 to r04, and the detailed placer's count of movable cells for
@@ -205,6 +217,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_hold_eco.rst``, ``r10_eco_margin.rst``, ``r11_fanout_limit.rst``,
 ``r12_chains_trees_branches.rst``, ``r13_eco_signoff.rst``, ``r14_release.rst``,
 ``r15_neutral_thresholds_eco.rst``, ``r16_neutral_thresholds_signoff.rst``,
-``r17_neutral_thresholds_release.rst``, ``r18_clock_tree.rst``.
+``r17_neutral_thresholds_release.rst``, ``r18_clock_tree.rst``, ``r19_corrected_checks.rst``.
 Cells for r12 to r14 are the figure script's count of standard cells without taps,
 fill and decap.

@@ -3,18 +3,18 @@ columnar_iso,bench_bist_cycles,1287
 columnar_iso,bench_event_interval_cycles,450
 columnar_iso,bench_latency_cycles,407
 columnar_iso,bench_result_gap_cycles,0
-columnar_iso,cell_area_um2,6586
+columnar_iso,cell_area_um2,6578.35
 columnar_iso,core_area_um2,21947
 columnar_iso,die_area_um2,23328
 columnar_iso,excepted_endpoints,0
 columnar_iso,exceptions,4
-columnar_iso,hold_slack_ns,0.007807
+columnar_iso,hold_slack_ns,0.003939
 columnar_iso,period_ns,1
-columnar_iso,power_mw,43.181
-columnar_iso,setup_slack_ns,0.02956
+columnar_iso,power_mw,43.1702
+columnar_iso,setup_slack_ns,0.024068
 columnar_iso,synth_cells,41958
 columnar_iso,timed_endpoints,61954
-columnar_iso,wire_length_um,264863
+columnar_iso,wire_length_um,264777
 columnar_iso_clock_tree,bench_bist_cycles,1287
 columnar_iso_clock_tree,bench_event_interval_cycles,450
 columnar_iso_clock_tree,bench_latency_cycles,407
@@ -40,7 +40,7 @@ columnar_iso_neutral_thresholds,core_area_um2,21947
 columnar_iso_neutral_thresholds,die_area_um2,23328
 columnar_iso_neutral_thresholds,excepted_endpoints,0
 columnar_iso_neutral_thresholds,exceptions,4
-columnar_iso_neutral_thresholds,hold_slack_ns,0.006555
+columnar_iso_neutral_thresholds,hold_slack_ns,0.004684
 columnar_iso_neutral_thresholds,period_ns,1
 columnar_iso_neutral_thresholds,power_mw,43.2302
 columnar_iso_neutral_thresholds,setup_slack_ns,0.02442

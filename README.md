@@ -118,9 +118,12 @@ Open items, none of which fails a limit:
 748a107, which adds release 1.2's make targets and scripts but changes nothing that CI
 runs, a dry run from a clean clone with an empty home folder passed 10 of 10 in 2,344 s
 (39 minutes; flow through placement 2,089 s), beside release 1.2's tree step and
-detailed route at eight threads; it was not repeated on an idle host. CI still places
-release 1.0. The flow's four threads are kept, since the sign-off build reuses the
-  placement and a thread count of its own would change it.
+detailed route at eight threads; it was not repeated on an idle host. At commit
+baf8d0a, which builds release 1.0 with constraints/release_1_0, a dry run from a clean
+clone with an empty home folder passed 10 of 10 in 990 s (17 minutes; flow through
+placement 886 s) on another host, beside release 1.1's ECO at eight threads (run r19).
+CI still places release 1.0. The flow's four threads are kept, since the sign-off
+build reuses the placement and a thread count of its own would change it.
 - The flow scripts were not given a style pass after the release run, because any
   edit to a stage's script, comments included, makes the next build redo that stage
   and every later one.
@@ -146,18 +149,21 @@ repair:
 
 | Item | Release 1.0 (layout of r14) | Release 1.1 (layout of r17) |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS, 27 checks (`make signoff-1-0`, `--record`) | RESULT_NT_RUN |
-| `equiv`, `rtl` with `test_mode` free | passed | RESULT_NT_EQUIV |
-| Setup SS, func / bist (ps) | +24.1 / +62.1 | RESULT_NT_SETUP |
-| Hold SS / TT / FF (ps) | +25.9 / +14.3 / +3.9 (r14: +7.8 at FF) | RESULT_NT_HOLD |
-| `make sram-checks`, 12 judged lines | passed; worst SRAM input hold at FF RESULT_SRAM_FF | RESULT_NT_SRAM |
-| Own checks | RESULT_OWN_1_0 | RESULT_NT_OWN |
-| `--release` | RESULT_REL_1_0 | RESULT_REL_1_1 |
-| Views, LEF and stand-alone SDC checks | RESULT_VIEWS_1_0 | RESULT_VIEWS_1_1 |
+| Sign-off command | SIGNOFF PASS, 27 checks (`make signoff-1-0`, `--record`) | SIGNOFF PASS, 28 checks (`make nt-signoff-run`, `--record`); frozen 7 of 7, goals 7 of 7, `cells_added` 491 |
+| `equiv`, `rtl` with `test_mode` free | passed | passed |
+| Setup SS, func / bist (ps) | +24.1 / +62.1 | +24.4 / +62.8 |
+| Hold SS / TT / FF (ps) | +25.9 / +14.3 / +3.9 (r14: +7.8 at FF) | +25.8 / +14.2 / +4.7 (r17: +6.6 at FF) |
+| `make sram-checks`, 12 judged lines | passed; worst SRAM input hold at FF +3.9 ps, into a collar's write data | passed (`make nt-sram-checks`); worst SRAM input hold at FF +4.7 ps, the same path |
+| Own checks | 11 of 11 passed: scan shift, BIST and four-state of the netlist, figures, SRAM checks, each with its bad input | 14 of 14 passed: patch proof, scan shift, BIST, four-state (RTL and netlist), figures, SRAM checks, each with its bad input |
+| `signoff run ... --release` from the project's checkout | SIGNOFF PASS, 29 checks, lock passed, figures matching runs/signoff.csv (18 of 18) | SIGNOFF PASS, 30 checks, lock passed, figures matching runs/signoff.csv (18 of 18) |
+| Views, LEF and stand-alone SDC checks | `make views`, `views-bad`, `views-sdc`, `views-sdc-bad` passed | `make nt-views` passed |
 
-The layouts are kept, so the chip top keeps release 1.1's layout and pins, and takes
-its views anew only for the stand-alone SDCs, which now carry the two derate lines,
-and the slacks that follow from them (doc/integration.rst, section "Views"). The
+The layouts are kept, so the chip top keeps release 1.1's layout and pins. Of release
+1.0's views, written from the same layout at commits ffce562 and baf8d0a, the Liberty
+models, netlist, LEF and SPEF are the same byte for byte, and each of the six
+stand-alone SDCs differs only by the two derate lines, comments aside; the hold slack at
+FF that follows is in doc/integration.rst, section "Views". The same holds for release
+1.1's views (hold at FF +4.7 ps, input hold at FF +6.6 ps). The
 releases are built with the constraints they were released with: constraints/release_1_0
 holds the mode SDCs of commit ffce562 under a header, and the flow, the hold ECO and
 release 1.1's ECO read them, so that `make signoff` rebuilds these layouts. Sign-off
@@ -201,7 +207,8 @@ build/eco/neutral_thresholds/src.
     make nt-signoff         # signoff run on the ECO's layout, the patch proof and the own checks
     make nt-views           # views of release 1.1, with the LEF and stand-alone SDC checks
 
-Release 1.1 is **signed off** (run r17): on the ECO's final layout, `make nt-signoff`
+Release 1.1 is **signed off** (run r17, and with the corrected checks run r19, section
+"Corrected checks"): on the ECO's final layout, `make nt-signoff`
 gave SIGNOFF PASS (29 checks) and passed all 12 own checks, and `signoff run
 signoff/columnar_iso_neutral_thresholds.toml --release` gave SIGNOFF PASS (30 checks,
 the figures matching runs/signoff.csv), with signoff/pending empty. What stands:
@@ -213,6 +220,7 @@ the figures matching runs/signoff.csv), with signoff/pending empty. What stands:
 | Patch between the synthesis netlists | 406 cells, 52 of them flops; proved equal to the 1.1 netlist by ABC, and the proof fails on a patch with bit 50 tied low |
 | ECO on the 1.0 layout (`make nt-eco`, run r17) | patch stage, then release 1.0's hold ECO as a hold stage; 491 cells added (target at most 500), 151 removed, 1 start cell resized in place, none moved; detailed route with no violation |
 | Timing after routing (sign-off, run r17) | setup SS +24.4 ps, hold SS +25.8 ps, hold FF +6.6 ps (release 1.0: +24.1, +25.9, +7.8) |
+| Timing with the corrected checks (sign-off, run r19, same layout) | setup SS +24.4 ps, hold SS +25.8 ps, hold FF +4.7 ps (release 1.0: +24.1, +25.9, +3.9) |
 | Sign-off run (`make nt-signoff-run`, run r17) | SIGNOFF PASS, 29 passed; frozen 7 of 7, goals 7 of 7 (`cells_added` 491, `cells_moved` 0), gatesim 24 of 24 on the final netlist |
 | Own checks on the final netlist (`make nt-signoff`, run r17) | patch proof, scan shift (16 of 16 chains, 8,282 scan flops), BIST (1,287 cycles), four-state (RTL and netlist) and figures pass, each with its bad input rejected: 12 of 12 |
 | Views (`make nt-views`, run r17) | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDCs written from the layout of r17; the LEF check and the stand-alone SDC comparison pass, and both fail on their bad inputs |
@@ -223,7 +231,7 @@ Not done, and notes:
   folder, which rebuilds release 1.0 first (`make signoff` took 5 h 27 min in run r15).
 - The read multiplexer is copied whole into the patch, since no net of the old one has
   the function that the new one needs.
-- The input hold at FF is +6.6 ps in release 1.1 against +7.8 in release 1.0 (worst
+- The input hold at FF is +6.6 ps in release 1.1 against +7.9 in release 1.0 (worst
   path from `axi_rst_n`); the integration notes' port figures are release 1.0's, and
   the chip top reads release 1.1's from its views.
 
