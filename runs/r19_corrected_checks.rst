@@ -153,6 +153,12 @@ commit baf8d0a, build/ on build 1's folder::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS columnar_iso_neutral_thresholds: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+From the CI dry run's clean clone at baf8d0a, ``make cts`` then ran the tree step. Its
+3_place.odb and 4_cts.odb have the same SHA-1 as build 1's (9b33982a... for the
+detailed placement, 52e6dade... for the tree step), so the release constraints and
+the ECO_CONSTRAINTS change reproduce the released layout at least through the tree
+step; routing and the ECOs were not repeated at that commit.
+
 A CI dry run at commit baf8d0a from a clean clone with an empty home folder passed 10 of
 10 in 990 s (flow through placement 886 s), beside release 1.1's ECO.
 

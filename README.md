@@ -170,7 +170,9 @@ release 1.1's ECO read them, so that `make signoff` rebuilds these layouts. Sign
 and every own check time the layouts with the corrected SDCs in constraints/. Release
 1.2's variant builds with the corrected SDCs. `make signoff` was not run end to end at
 commit baf8d0a in r19; its build inputs for releases 1.0 and 1.1 are those of ffce562,
-from which r19 rebuilt both layouts.
+from which r19 rebuilt both layouts. At baf8d0a the flow from a clean clone gave the
+same databases as that rebuild, byte for byte, through placement and the tree step
+(`make cts`, 4_cts.odb); routing and the ECOs were not repeated at that commit.
 
 The same run also built both releases anew with the corrected SDCs in the flow. Release
 1.0 closed timing (setup +29.6 ps, hold +7.8 ps at FF) but failed `gatesim` on its final
