@@ -167,7 +167,8 @@ FF that follows is in doc/integration.rst, section "Views". The same holds for r
 releases are built with the constraints they were released with: constraints/release_1_0
 holds the mode SDCs of commit ffce562 under a header, and the flow, the hold ECO and
 release 1.1's ECO read them, so that `make signoff` rebuilds these layouts. Sign-off
-and every own check time the layouts with the corrected SDCs in constraints/. Release
+and every own check time the layouts with the corrected SDCs in constraints/, which
+design.json names as the design's SDCs (the sign-off lock holds that file). Release
 1.2's variant builds with the corrected SDCs. `make signoff` was not run end to end at
 commit baf8d0a in r19; its build inputs for releases 1.0 and 1.1 are those of ffce562,
 from which r19 rebuilt both layouts. At baf8d0a the flow from a clean clone gave the
